@@ -172,7 +172,7 @@ Address Name             Type Fields
 0x0B    SAT_MASK         RO   [15:0] subbands saturated in the last integration
 0x0C    ITERATIONS       RO   [15:0] sweeps run in the last solve, all subbands
 0x0D    INV_CYCLES       RO   [7:0] longest inversion of the last solve
-0x0E    STEP_CYCLES      RO   [7:0] cycles between the last two samples
+0x0E    STEP_CYCLES      RO   [7:0] cycles between the last two samples, saturating at 255
 0x0F    INFO             RO   [3:0] CORR_LANES, [15:8] vector step S, [23:16] 1
 0x10    INTEGRATIONS     RO   [15:0] solves completed since reset
 0x11    MEM_SELECT       RW   [8:0] address, [11:9] macro (0 to 4)

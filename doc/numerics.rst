@@ -119,7 +119,11 @@ Sweeps and convergence
 A sweep updates elements 0 to 7 in order. After each sweep the solver stops
 when the largest change of the sweep is below ``TOLERANCE``, or when
 ``MAX_ITER`` sweeps have run. A failed element ends the subband's solve at
-once.
+once, and the sweep in which it failed counts in ``ITERATIONS``.
+
+A saturation bit of ``SAT_MASK`` is set only where a sum was clamped. A sum
+that lands exactly on a limit does not set it. ``FLOOR_J`` is compared with the
+full width of ``q``, which can exceed 32 bits.
 
 Jones check and weights
 -----------------------
@@ -148,3 +152,19 @@ Inversion latency
 the last solve, from the edge at which the last term of ``G_p`` is registered
 into the accumulator to the edge at which the last component of the candidate
 ``J_p`` is registered. The limit is 28.
+
+Range of use
+------------
+
+The formats set the following limits, measured with the reference model
+against a complex128 implementation of the same method.
+
+* The weights are Q4.12, so an element more than about 8 times weaker in
+  amplitude than the strongest element of its subband saturates its weight.
+* ``J`` is Q2.14, so ``B`` must be normalized with its largest diagonal entry
+  at 0.25 or more. At 0.1 the solution saturates and does not converge.
+* Block scaling of ``V`` is not undone, so the weights of each subband are
+  normalized to that subband's power within a factor of the square root of 2.
+  The beam shape is unaffected.
+* A solve that starts from identity needs ``MAX_ITER`` of 3 or more. With 2
+  sweeps the first shrinks ``J`` and the second only averages it.
