@@ -131,7 +131,9 @@ Register bus
 The top raises ``csr_req`` for one cycle with ``csr_we``, ``csr_addr`` and
 ``csr_wdata``, and raises no other request until ``csr_ack``. The partition
 answers with ``csr_ack`` for one cycle, with ``csr_rdata`` (0 after a write),
-within 64 cycles. While ``rst_n`` is low a request is ignored and gets no
+within 64 cycles. A read of ``MEM_DATA_LO`` or ``MEM_DATA_HI`` is the exception:
+it waits for a free memory cycle, which during a solve can take until the solve
+ends. While ``rst_n`` is low a request is ignored and gets no
 answer. A read of an unused address returns 0, and a write to it has no effect.
 
 Memory self-test
@@ -148,7 +150,8 @@ from identity, and a new integration starts only on a new request.
 Macro ``m`` is accumulator SRAM ``m`` for ``m`` from 0 to 3 (XX, XY, YX, YY) and
 the Jones SRAM for ``m = 4``. Bit ``m`` of ``bist_fail`` is set when macro ``m``
 failed. ``bist_fail_addr`` is the first failing address of the lowest failing
-macro, and 0 when none failed.
+macro, and 0 when none failed. The macros are tested in order 0 to 4, so the
+lowest failing macro is also the first to fail.
 
 Partition registers
 -------------------
@@ -228,11 +231,13 @@ unchanged exactly four ``clk_ring`` cycles after it arrived.
 
 The node handles one request at a time. A request that arrives while an
 earlier one has not yet been answered gets a reply with status busy and is not
-performed. The node holds up to two replies. A reply leaves only where no
-forwarded flit is due, which means it starts in a cycle in which none of the
-four previous input cycles carried a flit to forward. The ring master must
-leave such gaps. A request that finds both reply slots full is dropped and
-counted in ``RING_STATUS``.
+performed. The node holds up to two replies. A reply leaves only where it is
+separated from forwarded flits by at least one idle cycle on each side. A
+reply of four flits that starts on ``ring_out`` in cycle ``t`` therefore needs
+the input idle in cycles ``t - 5`` to ``t``, and one of two flits in cycles
+``t - 5`` to ``t - 2``. The ring master must leave gaps of at least six idle
+cycles. A request that finds both reply slots full is dropped and counted in
+``RING_STATUS``.
 
 Addresses
 ~~~~~~~~~
@@ -316,8 +321,10 @@ others              1     as BYPASS
 MBIST_CTRL: an Update-DR with ``start`` set requests BIST of the selected
 macros (all five when the select field is 0) in every partition. The request is
 held until every partition is idle, then all four partitions run. A request
-while a test runs is ignored. The capture value is the last written value with
-``start`` cleared.
+while a test runs is ignored. Algorithm codes 1 to 3 act as 0. Once all four
+partitions report done, the BIST sequencer lowers ``bist_start``, and
+MBIST_STATUS.done stays set until the next start. The capture value is the last
+written value with ``start`` cleared.
 
 MBIST_STATUS, bit 0 first: [0] done, [1] busy, [21:2] fail bits with macro
 ``m`` of partition ``k`` at bit ``2 + 5k + m``, then for each partition ``k``
@@ -325,6 +332,7 @@ a 12-bit field at ``[33+12k:22+12k]`` holding the first failing macro in its
 top 3 bits (7 when none) and its first failing address in the low 9.
 
 REG_READ: Update-DR starts a read of the ring node register named by ``[15:0]``.
+An address outside the ring node's file reads 0.
 The next Capture-DR loads the data and sets ``[48]`` if the read has finished,
 which takes at most four ``clk_ring`` cycles after Update-DR.
 
@@ -351,7 +359,8 @@ Reset          What it does alone
                bridge. An access in flight is completed or not in the core, and
                is neither repeated nor invented. The core keeps running.
 ``trst_n``     Resets the TAP to Test-Logic-Reset. A BIST request or test in
-               progress is aborted, and every subband restarts from identity.
+               progress is aborted, and then every subband restarts from
+               identity. Without a BIST request the core is not affected.
 ============== ==================================================================
 
 No port accepts a transfer while the logic behind it is in reset: vectors are

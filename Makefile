@@ -1,0 +1,60 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+NUM_CORES ?= 4
+OPENROAD_RUN = openroad -no_init -threads $(NUM_CORES) -exit
+STAMP = python3 scripts/stamp.py
+
+# A stage reruns when the content of its inputs changes: each stamp is rewritten only when their hash does.
+.PHONY: FORCE
+FORCE:
+
+# cal_partition
+PART_DIR = build/cal_partition
+PART_RTL = rtl/cal_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
+PART_SDC = $(sort $(wildcard constraints/common/*.sdc constraints/cal_partition/*.sdc))
+PART_ORFS = $(PART_DIR)/orfs/results/ihp-sg13g2/cal_partition/base
+PART_FLOW = flow/scripts/kit.tcl $(PART_SDC)
+
+define part_stage
+	@mkdir -p $(PART_DIR)/logs
+	RESULT_DIR=$(PART_DIR) $(OPENROAD_RUN) $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
+endef
+
+.PHONY: part-synth part-scan part-floorplan part-pdn part-place part-timing part-early
+
+part-synth: $(PART_DIR)/1_synth.odb
+$(PART_DIR)/stamps/synth: FORCE
+	@$(STAMP) $@ $(PART_RTL) flow/cal_partition/config.mk
+$(PART_DIR)/1_synth.odb: $(PART_DIR)/stamps/synth
+	rm -rf $(PART_DIR)/orfs
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/cal_partition/config.mk WORK_HOME=$(PART_DIR)/orfs \
+	  NUM_CORES=$(NUM_CORES) synth
+	cp $(PART_ORFS)/1_2_yosys.v $(PART_DIR)/1_synth.v
+	cp $(PART_ORFS)/1_synth.odb $@
+
+part-scan: $(PART_DIR)/2_scan.odb
+$(PART_DIR)/stamps/scan: $(PART_DIR)/1_synth.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/scan.tcl $(PART_FLOW)
+$(PART_DIR)/2_scan.odb: $(PART_DIR)/stamps/scan
+	$(call part_stage,flow/cal_partition/scan.tcl,2_scan)
+
+part-floorplan: $(PART_DIR)/3_floorplan.odb
+$(PART_DIR)/stamps/floorplan: $(PART_DIR)/2_scan.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/floorplan.tcl $(PART_FLOW)
+$(PART_DIR)/3_floorplan.odb: $(PART_DIR)/stamps/floorplan
+	$(call part_stage,flow/cal_partition/floorplan.tcl,3_floorplan)
+
+part-pdn: $(PART_DIR)/4_pdn.odb
+$(PART_DIR)/stamps/pdn: $(PART_DIR)/3_floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/pdn.tcl $(PART_FLOW)
+$(PART_DIR)/4_pdn.odb: $(PART_DIR)/stamps/pdn
+	$(call part_stage,flow/cal_partition/pdn.tcl,4_pdn)
+
+part-place: $(PART_DIR)/5_3_place.odb
+$(PART_DIR)/stamps/place: $(PART_DIR)/4_pdn.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/place.tcl $(PART_FLOW)
+$(PART_DIR)/5_3_place.odb: $(PART_DIR)/stamps/place
+	$(call part_stage,flow/cal_partition/place.tcl,5_place)
+include flow/grysbok_cal/top.mk

@@ -1,0 +1,50 @@
+# drive and load at the block edge
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.015 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival $core_clock]
+set ring_outside [at_mean_arrival $ring_clock]
+set tap_outside [at_mean_arrival $tap_clock]
+set test_outside [at_mean_arrival clk_core]
+
+proc block_inputs {ports outside latest} {
+  set_input_delay {*}$outside -max $latest $ports
+  set_input_delay {*}$outside -min 0.0 $ports
+}
+
+proc block_outputs {ports outside latest} {
+  set_output_delay {*}$outside -max $latest $ports
+  set_output_delay {*}$outside -min 0.0 $ports
+}
+
+# filterbank vectors
+block_inputs [get_ports {vec_data[*] vec_valid vec_sof}] $core_outside 4.3
+
+# beam bus
+block_inputs [get_ports {beam_in_data[*] beam_in_valid}] $core_outside 3.9
+block_outputs [get_ports {beam_out_data[*] beam_out_valid}] $core_outside 3.5
+
+# weight port
+block_outputs [get_ports {wt_valid wt_data[*] wt_tag[*]}] $core_outside 3.5
+block_inputs [get_ports wt_ready] $core_outside 3.5
+
+# ring
+set ring_latest [expr {0.45 * [get_property [get_clocks $ring_clock] period]}]
+block_inputs [get_ports {ring_in_data[*] ring_in_valid}] $ring_outside $ring_latest
+block_outputs [get_ports {ring_out_data[*] ring_out_valid}] $ring_outside $ring_latest
+
+# test access port
+set tap_latest [expr {0.45 * [get_property [get_clocks $tap_clock] period]}]
+block_inputs [get_ports {tms tdi}] $tap_outside $tap_latest
+if {$mode in {shift capture}} {
+  # On the tester tdo is strobed half a test-clock period after the falling edge that launches it.
+  block_outputs [get_ports {tdo tdo_oe}] [concat $tap_outside -clock_fall] $tap_latest
+} else {
+  block_outputs [get_ports {tdo tdo_oe}] $tap_outside $tap_latest
+}
+
+# scan, on the test clock
+block_inputs [get_ports {scan_en scan_in[*]}] $test_outside 2.0
+block_outputs [get_ports {scan_out[*]}] $test_outside 2.0

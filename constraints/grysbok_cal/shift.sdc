@@ -1,0 +1,12 @@
+set mode shift
+source constraints/grysbok_cal/clocks.sdc
+
+# scan shift
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# the tester holds the reset pins inactive through shift
+set_case_analysis 1 [get_ports {rst_core_n rst_ring_n trst_n}]
+
+source constraints/grysbok_cal/derates.sdc
+source constraints/grysbok_cal/ports.sdc

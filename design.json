@@ -1,0 +1,107 @@
+{
+  "top": "grysbok_cal",
+  "files": [
+    "rtl/cal_pkg.sv",
+    "rtl/partition/cal_solver_pkg.sv",
+    "rtl/common/cal_clock_gate.sv",
+    "rtl/common/cal_clock_mux.sv",
+    "rtl/common/cal_nonscan_flop.sv",
+    "rtl/common/cal_reset_sync.sv",
+    "rtl/common/cal_sync2.sv",
+    "rtl/partition/cal_bist_engine.sv",
+    "rtl/partition/cal_correlator.sv",
+    "rtl/partition/cal_inverter.sv",
+    "rtl/partition/cal_inverter_round.sv",
+    "rtl/partition/cal_normal_acc.sv",
+    "rtl/partition/cal_partition.sv",
+    "rtl/partition/cal_reciprocal.sv",
+    "rtl/partition/cal_regs.sv",
+    "rtl/partition/cal_sampler.sv",
+    "rtl/partition/cal_sequencer.sv",
+    "rtl/partition/cal_solver.sv",
+    "rtl/partition/cal_sram_1p.sv",
+    "rtl/partition/cal_sram_2p.sv",
+    "rtl/partition/cal_term_engine.sv",
+    "rtl/partition/cal_update.sv",
+    "rtl/partition/cal_weight_queue.sv",
+    "rtl/top/cal_beam_pipe.sv",
+    "rtl/top/cal_bist_seq.sv",
+    "rtl/top/cal_bridge_core.sv",
+    "rtl/top/cal_bridge_ring.sv",
+    "rtl/top/cal_merge_queue.sv",
+    "rtl/top/cal_ring_node.sv",
+    "rtl/top/cal_shift_clock_gen.sv",
+    "rtl/top/cal_tap.sv",
+    "rtl/top/cal_vector_dealer.sv",
+    "rtl/top/cal_weight_merge.sv",
+    "rtl/top/cal_weight_output.sv",
+    "rtl/top/grysbok_cal.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "grysbok_cal_tb",
+    "files": [
+      "tb/grysbok_cal_tb.sv"
+    ],
+    "inc": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/grysbok/top.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "cal_partition"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/grysbok_cal/config.mk",
+    "sdc": [
+      "constraints/grysbok_cal/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

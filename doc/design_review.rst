@@ -1,0 +1,280 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work
+began, by working concrete cases through it: ordinary operation, limits, errors
+and mode changes, and the budgets for area, pins, tracks, timing and power.
+Each finding below is a fault shown by a failing case. The first three tables
+come from the review of the first architecture, and the last from the review of
+the architecture after those fixes. A later change to the architecture is reviewed
+in the same way and added here.
+
+Severity is serious where the fault breaks function, a budget or sign-off, and
+minor where it would have cost a late change. The status changes to passed when
+the covering test or run passes.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - With ``S = 29``, subband 0 is sampled in round 0 at samples 0, 31, 42
+       and 53. Writing the product alone for the whole first round kept only
+       the last of these, so ``4R - 3`` samples counted.
+     - serious
+     - A 16-bit mask of written subbands, cleared when an integration starts
+       and set after the last pair of each subband's first sample.
+     - ``test=workload`` (accumulators against the model at ``R`` = 1 and 2),
+       ``test=word_by_word`` (SRAM words read after round 0)
+     - open
+   * - O2
+     - With ``wt_ready`` registered at both ends of the partition weight port, a
+       word stayed valid for a cycle after it was taken and was sent twice, or
+       was lost when the merge moved to another partition.
+     - serious
+     - A queue per partition in the merge, weights in 32-bit beats, and the
+       block's output stage with a skid buffer at the west pins. The depth rule
+       was corrected later (P4).
+     - ``test=backpressure``
+     - open
+   * - O3
+     - Dealing by lane puts band channels ``16s + k``, ``16s + 4 + k``,
+       ``16s + 8 + k`` and ``16s + 12 + k`` into subband ``s`` of partition
+       ``k``, so a subband is not a contiguous piece of the band.
+     - serious
+     - None to the design, because the sampling needs one vector per cycle in
+       each partition. The map is stated with the weight tag in
+       ``interface.rst``.
+     - ``test=channel_map``
+     - open
+   * - O4
+     - With ``det(J_5)`` below the floor, the weights ``W_0`` to ``W_4`` of
+       the subband had already been sent.
+     - serious
+     - All eight determinants are checked before the first weight of a subband
+       is sent.
+     - ``test=singular``
+     - open
+   * - O5
+     - MBIST_STATUS promised a first failing address that no partition port
+       carried.
+     - minor
+     - ``bist_fail_addr`` on the partition port.
+     - ``test=bist`` on the final netlist, with a fault injected in a macro
+       model
+     - open
+   * - O6
+     - A ``tdo`` flop in the spine had about 2.2 ns for a 2.4 mm round trip to
+       the pin.
+     - minor
+     - The falling-edge ``tdo`` flop beside the pin in the south trunk.
+     - sign-off timing of ``tdo`` in ``func`` and ``bist``
+     - open
+   * - O7
+     - The Jones SRAM in MX faced the partition edge, because the macro's pins
+       are on its lower edge.
+     - minor
+     - The Jones SRAM in R0.
+     - floorplan check script (orientation and pin side)
+     - open
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B1
+     - Vector wires on TopMetal1 over the north partitions did not fit. At
+       1.64 um width and spacing the inner halves held about 170 wires and 200
+       pins against 258 each.
+     - serious
+     - North and south trunks of 220 um with the vector pins and wires on
+       Metal2 and Metal4 (916 pin slots), and no top signal over a partition.
+     - top global route with zero overflow, floorplan check script (pin sides)
+     - open
+   * - B2
+     - About 1,290 wires crossed the spine beside the partitions' port fields,
+       against about 800 usable Metal3 and Metal5 tracks in 250 um.
+     - serious
+     - The partitions' port sides moved to their inner edges on the trunks, so
+       the spine carries only the beam bus and the merged weights.
+     - top global route, with the congestion map kept
+     - open
+   * - B3
+     - A correlator channel of 120 um left 40 um between the halos for about
+       58,600 um² of lane logic, 107% of the strip.
+     - serious
+     - A channel of 170 um.
+     - partition placement density map, placed timing report of the
+       read-add-write paths
+     - open
+   * - B4
+     - The top grid had no north-south conductor. TopMetal2 is horizontal and
+       the taps are on the north and south edges only, so the spine had no path
+       to a tap and the partitions were fed from one end through 1.14 mm of
+       TopMetal1. A solve with stock straps gave 1.79% at the far pins of p0
+       at the measured power, against 1.6% for the whole path.
+     - serious
+     - A TopMetal2 mesh in both directions, joined by TopVia2 to each
+       partition strap it crosses, TopMetal1 straps in the spine and trunks,
+       and strap widths from the measured power.
+     - top static IR drop from the six taps per rail, in both workloads
+     - open
+   * - B5
+     - The Jones SRAM orientation of O7, found from the pin positions in the
+       macro's LEF.
+     - serious
+     - As O7.
+     - floorplan check script (orientation and pin side)
+     - open
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - Two capture pulses left the shift phase counter at p2, so the next burst
+       ran p2, p3, top, p0, p1. The top shifted before p0 and p1 sampled it,
+       which lost one unload bit and tied two load bits on each chain into p0
+       and p1.
+     - serious
+     - The counter is held at p0 while ``scan_en`` is low, and each burst is a
+       whole number of rounds.
+     - scan shift simulation with a capture between two bursts, seen to fail
+       with the counter started at p2
+     - open
+   * - L2
+     - Internal resets came from scan flops. In shift, a 0 in the second flop
+       of the ``rst_core_n`` synchronizer or in a partition's reset pipeline
+       register cleared all loaded segments behind it, so a 0101 flush
+       failed.
+     - serious
+     - Every synchronized reset bypassed to its pin in ``test_mode``, each
+       partition's ``rst_n`` to ``rst_core_n``, the reset pins held inactive
+       in shift, and reset crossing entries for the test modes.
+     - scan shift simulation with 0101 and 0011 flushed through each chain
+     - open
+   * - L3
+     - The ring and TCK flops were clocked by ``clk_core`` in shift, so their
+       segment moved five places per round. Forcing all clock gates on would
+       also have forced the shift clock generator's gates.
+     - serious
+     - Their clock muxes take ``clk_shift_top`` in ``test_mode``, and the
+       generator's gates are exempt from the test enable.
+     - scan shift simulation through the chains that hold ring and TAP flops
+     - open
+   * - L4
+     - The ring-to-core toggle bridge replayed or invented accesses when one
+       side was reset alone. After a core reset with the request toggle at 1,
+       the core took the held data as a new access. After a ring reset, the
+       falling toggle looked like a request.
+     - serious
+     - Each side loads its record of the other side's toggle from the
+       synchronized value when it leaves reset, and the ring node refuses
+       core-register packets while the core is in reset.
+     - ``test=reset_alone``, ``test=reset_min``
+     - open
+   * - L5
+     - BIST started during traffic raised ``BIST_EN`` while the correlator held
+       ``A_MEN``, which the macro datasheet forbids, and left all ``J`` at 0
+       after March C-, so all determinants stayed below the floor until
+       reset.
+     - serious
+     - A start is accepted only while all partitions are idle, the memory
+       enables are low in the cycle before and after each change of
+       ``BIST_EN``, and after BIST or an aborting ``trst_n`` all subbands
+       restart from identity with a fresh integration.
+     - ``test=bist`` (request during an integration refused until idle, then
+       traffic with the weights checked against the model)
+     - open
+   * - L6
+     - The first-round overwrite of O1, found again.
+     - serious
+     - As O1.
+     - as O1
+     - open
+
+Review of the revised architecture
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - An integration without signal (``V = 0``) makes all ``J`` zero, and
+       because the next solve starts from the last solution, the subband never
+       recovers.
+     - serious
+     - A failed subband clears its valid bit and restarts from identity
+       (``numerics.rst``).
+     - ``test=zero_recovery``
+     - open
+   * - P2
+     - A ring reset alone can start a false register access in the core,
+       because the core sees the request toggle fall.
+     - serious
+     - The core side's flag of the ring reset is set asynchronously, the
+       request toggle is ignored while it is set, and the record of the toggle
+       is reloaded when it is released.
+     - ``test=ring_regs``, ``test=ring_hazards``
+     - open
+   * - P3
+     - A core reset during a register access leaves the bridge waiting for an
+       acknowledge that never comes, or reports success for an access that was
+       not made.
+     - serious
+     - The ring side ends the outstanding access with status core in reset.
+     - ``test=ring_hazards``
+     - open
+   * - P4
+     - Under back-pressure the weight merge queue overflows by at least one
+       beat, because four beats can still arrive after the top lowers
+       ``wt_ready``.
+     - serious
+     - ``wt_ready`` is high only while five entries of the queue are free, and
+       an RTL assertion checks that the queue does not overflow.
+     - ``test=backpressure``
+     - open
+   * - P5
+     - Without flow control, ring requests and replies collide at the node: a
+       second request arrives while one is outstanding, or a reply meets a
+       flit that must be forwarded.
+     - serious
+     - One outstanding request per node with busy replies, two reply slots,
+       forwarding fixed at four cycles, and replies only into gaps of four idle
+       input cycles.
+     - ``test=ring_hazards``
+     - open

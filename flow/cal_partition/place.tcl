@@ -1,0 +1,24 @@
+source flow/scripts/kit.tcl
+set result_dir $::env(RESULT_DIR)
+open_stage $result_dir/4_pdn.odb constraints/cal_partition/flow.sdc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# global placement
+global_placement -timing_driven -density 0.62
+write_db $result_dir/5_1_global.odb
+
+# electrical and setup repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+write_db $result_dir/5_2_repair.odb
+
+# legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $result_dir/5_3_place.odb

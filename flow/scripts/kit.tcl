@@ -1,0 +1,33 @@
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_macros {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+
+set kit_lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+foreach macro $sram_macros {
+  lappend kit_lefs $sram_dir/lef/$macro.lef
+}
+
+# the SRAMs' fast view is characterised at -55 C, the cells' at -40 C
+set corner_libs [dict create \
+  slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib] \
+  fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]]
+foreach macro $sram_macros {
+  dict lappend corner_libs slow $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+  dict lappend corner_libs fast $sram_dir/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+proc read_kit_libraries {} {
+  define_corners {*}[dict keys $::corner_libs]
+  dict for {corner libs} $::corner_libs {
+    foreach lib $libs {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc open_stage {odb sdc} {
+  read_kit_libraries
+  read_db $odb
+  read_sdc $sdc
+  source $::platform_dir/setRC.tcl
+}

@@ -1,0 +1,597 @@
+  // sustained integration with every correlator busy, then solve and weights
+  task automatic test_workload();
+    logic [31:0] data;
+    int words;
+    realtime start;
+    bring_up();
+    load_case("workload");
+    write_case_config();
+    u_beam.valid_percent = 90;
+    words = 0;
+    for (int n = 0; n < case_integrations(); n++) begin
+      load_integration(n);
+      expect_case_weights(n);
+      start = $realtime;
+      start_integration(case_rounds(), 0);
+      if (n == 0)
+        $display("FIGURE integration_start_ns %0d", int'(u_vectors.stream_start_ns));
+      wait_integration_done(3.0e6, $sformatf("workload integration %0d", n));
+      if (n == 0)
+        $display("FIGURE integration_end_ns %0d", int'(u_vectors.stream_end_ns));
+      check_case_layout(n);
+      check_case_status(n, 1, $sformatf("workload integration %0d", n));
+      words += int'(case_header[8 + 4 * n + 3]);
+    end
+    u_ring.read_ok(partition_address(0, STEP_CYCLES), data);
+    $display("FIGURE vector_step_cycles %0d", data[7:0]);
+    $display("FIGURE correlator_lanes %0d", lanes);
+    check_top_counters(words, "workload");
+    for (int k = 0; k < 4; k++)
+      u_ring.read_expect(partition_address(k, INTEGRATIONS), 32'(case_integrations()), "workload");
+    check_jones(case_integrations() - 1, 0, "workload");
+    check(u_beam.passed > 1000, $sformatf("only %0d beam words passed", u_beam.passed));
+  endtask
+
+  // each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_reset_alone();
+    logic [31:0] data;
+    logic [3:0] status;
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    bring_up();
+    u_ring.write_ok(SCRATCH, 32'h5EED_0001);
+    load_case("r1");
+    write_case_config();
+
+    // core reset while weights leave, with a ring access to a core register in flight
+    load_integration(0);
+    expect_case_weights(0);
+    start_integration(case_rounds(), 0);
+    while (u_weights.received < 40)
+      core_cycles(1);
+    u_ring.send_request(KIND_READ, partition_address(1, ROUNDS), '0, tag);
+    ring_cycles(3);
+    pulse_core_with_first_access();
+    u_ring.wait_reply(tag, 20000.0, reply, got);
+    check(got && (reply.status == STATUS_CORE_RESET || reply.status == STATUS_DONE),
+          $sformatf("read in flight over a core reset: got %0d status %0d", got, reply.status));
+    u_ring.read_expect(SCRATCH, 32'h5EED_0001, "SCRATCH across a core reset");
+    for (int k = 0; k < 4; k++)
+      check_partition_defaults(k, "after core reset alone");
+    check_top_counters(0, "after core reset alone");
+
+    // the interrupted integration again: every subband starts from identity
+    write_case_config();
+    run_case_integration(0, 0, "r1 integration 0 after core reset");
+
+    // ring reset while the next integration runs
+    load_integration(1);
+    u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
+    expect_case_weights(1);
+    start_integration(case_rounds(), 0);
+    core_cycles(300);
+    u_ring.send_request(KIND_WRITE, partition_address(2, MEM_SELECT), 32'h0000_0123, tag);
+    ring_cycles(2);
+    pulse_ring_with_first_access();
+    u_ring.read_expect(SCRATCH, 32'h0, "SCRATCH after ring reset");
+    u_ring.read_expect(RING_STATUS, 32'h0, "RING_STATUS after ring reset");
+    u_ring.read_ok(partition_address(2, MEM_SELECT), data);
+    check(data == 32'h0 || data == 32'h123, $sformatf("MEM_SELECT %08h after a ring reset during its write", data));
+
+    // trst_n in the middle of a data register scan, while the solve runs
+    fork
+      begin
+        logic [127:0] out;
+        u_tap.instruction(IR_MBIST_STATUS);
+        u_tap.shift_dr(70, '0, out);
+      end
+      begin
+        #(tck_period * 19.3);
+        trst_n = 0;
+      end
+    join
+    pulse_tap_with_first_access();
+    wait_integration_done(3.0e6, "r1 integration 1 across ring and TAP resets");
+    check_case_status(1, 1, "r1 integration 1 across ring and TAP resets");
+  endtask
+
+  // core reset with a beam word and a ring access in the first cycle after it
+  task automatic pulse_core_with_first_access();
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    logic [31:0] data;
+    logic [3:0] status_scratch;
+    rst_core_n = 0;
+    u_weights.flush();
+    ring_cycles(2);
+    u_ring.read(partition_address(0, ROUNDS), data, status_scratch);
+    check(status_scratch == STATUS_CORE_RESET, $sformatf("core register read during core reset: status %0d",
+                                                         status_scratch));
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[0] == 1'b1, $sformatf("RING_STATUS %08h during core reset", data));
+    u_tap.read_idcode("during core reset");
+    #(250.0);
+    u_beam.valid_percent = 100;
+    @(posedge clk_ring);
+    u_ring.send_request(KIND_READ, partition_address(2, ROUNDS), '0, tag);
+    @(posedge clk_core);
+    #(core_period * 0.3);
+    rst_core_n = 1;
+    core_cycles(4);
+    u_beam.valid_percent = 70;
+    u_ring.wait_reply(tag, 20000.0, reply, got);
+    check(got, "no reply to a read sent in the first cycle after core reset");
+    check(reply.status == STATUS_CORE_RESET || (reply.status == STATUS_DONE && reply.data == RESET_ROUNDS),
+          $sformatf("read in the first cycle after core reset: status %0d data %08h", reply.status, reply.data));
+    u_ring.read_expect(partition_address(2, ROUNDS), RESET_ROUNDS, "second read after core reset");
+  endtask
+
+  // ring reset with a read request in the first ring cycle after it; it is served whole or ignored
+  task automatic pulse_ring_with_first_access();
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    rst_ring_n = 0;
+    u_ring.forget_outstanding();
+    #(250.0);
+    @(posedge clk_ring);
+    u_ring.send_request(KIND_READ, SCRATCH, '0, tag);
+    #(2.0 + ring_period * $urandom_range(5, 80) / 100.0);
+    rst_ring_n = 1;
+    u_ring.wait_reply(tag, 2000.0, reply, got);
+    check(!got || (reply.status == STATUS_DONE && reply.data == 32'h0),
+          $sformatf("read in the first cycle after ring reset: status %0d data %08h", reply.status, reply.data));
+  endtask
+
+  // trst_n with TMS low from the first tck edge after it; the controller may hold Test-Logic-Reset for two
+  // more edges while its reset synchronizer releases
+  task automatic pulse_tap_with_first_access();
+    trst_n = 0;
+    #(250.0);
+    @(posedge tck);
+    #(tck_period * $urandom_range(5, 40) / 100.0);
+    trst_n = 1;
+    u_tap.idle(3);
+    u_tap.read_idcode("first access after trst_n");
+    u_tap.instruction(IR_IDCODE);
+    u_tap.read_idcode("IDCODE instruction after trst_n");
+  endtask
+
+  // resets of exactly the minimum length, from a random start
+  task automatic test_reset_min();
+    logic [31:0] data;
+    int handshake;
+    enable_checks(0);
+    u_ring.push_foreign(8);
+    #(1000.0 + $urandom_range(0, 1000));
+    pulse_resets(1, 1, 1, 200.0);
+    ring_cycles(6);
+    enable_checks(1);
+    u_tap.reset_logic();
+    u_tap.read_idcode("after all resets at minimum length");
+    check_identity();
+    for (int k = 0; k < 4; k++)
+      check_partition_defaults(k, "after all resets at minimum length");
+    u_ring.read_expect(SCRATCH, 32'h0, "SCRATCH after reset");
+
+    // each alone
+    u_ring.write_ok(SCRATCH, 32'hC0DE_0001);
+    u_ring.write_ok(BROADCAST | 16'(TOLERANCE), 32'h77);
+    pulse_resets(1, 0, 0, 200.0);
+    ring_cycles(8);
+    u_ring.read_expect(SCRATCH, 32'hC0DE_0001, "SCRATCH after core reset at minimum length");
+    u_ring.read_expect(partition_address(3, TOLERANCE), RESET_TOLERANCE, "core reset at minimum length");
+    u_ring.write_ok(BROADCAST | 16'(TOLERANCE), 32'h78);
+    pulse_resets(0, 1, 0, 200.0);
+    ring_cycles(8);
+    u_ring.read_expect(SCRATCH, 32'h0, "SCRATCH after ring reset at minimum length");
+    u_ring.read_expect(partition_address(3, TOLERANCE), 32'h78, "ring reset at minimum length");
+    pulse_resets(0, 0, 1, 200.0);
+    u_tap.idle(3);
+    u_tap.read_idcode("after trst_n at minimum length");
+
+    // each reset in each core cycle of a ring-to-core write
+    measure_handshake(handshake);
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay <= handshake + 4; delay++)
+        reset_during_write(kind == 0 || kind == 2, kind == 1 || kind == 2, delay, 200.0);
+
+    // function after it all
+    load_case("singular");
+    write_case_config();
+    run_case_integration(0, 0, "singular after minimum resets");
+  endtask
+
+  // core cycles from the first flit of a write request to its reply
+  task automatic measure_handshake(output int cycles);
+    realtime start;
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    @(posedge clk_ring);
+    start = $realtime;
+    u_ring.send_request(KIND_WRITE, partition_address(1, ROUNDS), 32'd3, tag);
+    u_ring.wait_reply(tag, 20000.0, reply, got);
+    check(got && reply.status == STATUS_DONE, "write for the handshake measurement");
+    cycles = int'(($realtime - start) / core_period) + 1;
+    $display("ring write: %0d clk_core cycles from the first flit to the reply", cycles);
+  endtask
+
+  // a write to a core register with resets starting delay core cycles after its first flit
+  task automatic reset_during_write(bit core, bit ring, int delay, realtime length_ns);
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    int k;
+    k = delay % 4;
+    u_ring.read_ok(partition_address(k, ROUNDS), previous);
+    value = 32'(8'($urandom_range(2, 255)));
+    @(posedge clk_ring);
+    u_ring.send_request(KIND_WRITE, partition_address(k, ROUNDS), value, tag);
+    #(2.0 + core_period * delay);
+    fork
+      pulse_resets(core, ring, 0, length_ns);
+      if (!ring) u_ring.wait_reply(tag, 20000.0, reply, got);
+    join
+    if (!ring)
+      check(got && (reply.status == STATUS_DONE || reply.status == STATUS_CORE_RESET),
+            $sformatf("write with core reset %0d cycles in: got %0d status %0d", delay, got, reply.status));
+    ring_cycles(8);
+    u_ring.read_ok(partition_address(k, ROUNDS), data);
+    if (core)
+      check(data == RESET_ROUNDS, $sformatf("ROUNDS %08h after core reset %0d cycles into its write (ring reset %0d)",
+                                            data, delay, ring));
+    else
+      check(data == previous || data == value, $sformatf("ROUNDS %08h after ring reset %0d cycles into a write of %08h over %08h",
+                                                       data, delay, value, previous));
+    if (ring)
+      u_ring.read_expect(SCRATCH, 32'h0, "SCRATCH after ring reset");
+  endtask
+
+  bit stalls_done;
+
+  // random back-pressure on the weight port and gaps in the vectors; the band channel map case
+  task automatic test_backpressure();
+    int words;
+    bring_up();
+    load_case("channel_map");
+    write_case_config();
+    stalls_done = 0;
+    fork
+      begin
+        while (!stalls_done) begin
+          u_weights.ready_percent = 100 * int'($urandom_range(0, 4)) / 4;
+          core_cycles($urandom_range(20, 200));
+        end
+      end
+      begin
+        run_case_integration(0, 12, "channel map under back-pressure");
+        stalls_done = 1;
+      end
+    join
+    u_weights.ready_percent = 100;
+    words = int'(case_header[11]);
+    check(u_weights.received == words, $sformatf("%0d weight words received, expected %0d", u_weights.received, words));
+    check_top_counters(words, "back-pressure");
+  endtask
+
+  // ring node, register file and bridge
+  task automatic test_ring();
+    logic [31:0] data;
+    logic [31:0] errors_before;
+    logic [3:0] status;
+    logic [3:0] first;
+    logic [3:0] second;
+    reply_t reply;
+    bit got;
+    bring_up();
+
+    // ring node registers
+    u_ring.read_expect(SCRATCH, 32'h0, "SCRATCH after reset");
+    u_ring.read_expect(RING_STATUS, 32'h0, "RING_STATUS after reset");
+    foreach (scratch_patterns[i]) begin
+      u_ring.write_ok(SCRATCH, scratch_patterns[i]);
+      u_ring.read_expect(SCRATCH, scratch_patterns[i], "SCRATCH");
+    end
+    u_ring.read(16'h7123, data, status);
+    check(status == STATUS_BAD_ADDRESS, $sformatf("read of 7123: status %0d", status));
+    u_ring.write(16'hF000, 32'h1, status);
+    check(status == STATUS_BAD_ADDRESS, $sformatf("write of F000: status %0d", status));
+
+    // partition and top registers
+    u_ring.read_expect(TOP_STATUS, 32'h0, "TOP_STATUS");
+    u_ring.read_expect(WEIGHT_WORDS, 32'h0, "WEIGHT_WORDS");
+    for (int k = 0; k < 4; k++)
+      check_partition_defaults(k, "after reset");
+    for (int k = 0; k < 4; k++) begin
+      u_ring.write_ok(partition_address(k, ROUNDS), 32'hFFFF_FF00 | 32'(k + 5));
+      u_ring.write_ok(partition_address(k, MAX_ITER), 32'hFFFF_FFE0 | 32'(k + 1));
+      u_ring.write_ok(partition_address(k, TOLERANCE), 32'hABCD_0000 | 32'(k * 16'h1111));
+      u_ring.write_ok(partition_address(k, FLOOR_G), 32'h8000_0001 + 32'(k));
+      u_ring.write_ok(partition_address(k, FLOOR_J), 32'h0102_0304 + 32'(k));
+      u_ring.write_ok(partition_address(k, B_XX), 32'h5555_2000 + 32'(k));
+      u_ring.write_ok(partition_address(k, B_YY), 32'hAAAA_1000 + 32'(k));
+      u_ring.write_ok(partition_address(k, B_XY), 32'hF00D_0BAD + 32'(k));
+      u_ring.write_ok(partition_address(k, MEM_SELECT), 32'hFFFF_F000 | 32'(k * 16'h321));
+      u_ring.write_ok(partition_address(k, STATUS), 32'hFFFF_FFFF);
+      u_ring.write_ok(partition_address(k, 8'hFF), 32'hFFFF_FFFF);
+    end
+    for (int k = 0; k < 4; k++) begin
+      u_ring.read_expect(partition_address(k, ROUNDS), 32'(k + 5), "ROUNDS field");
+      u_ring.read_expect(partition_address(k, MAX_ITER), 32'(k + 1), "MAX_ITER field");
+      u_ring.read_expect(partition_address(k, TOLERANCE), 32'(k * 16'h1111), "TOLERANCE field");
+      u_ring.read_expect(partition_address(k, FLOOR_G), 32'h8000_0001 + 32'(k), "FLOOR_G");
+      u_ring.read_expect(partition_address(k, FLOOR_J), 32'h0102_0304 + 32'(k), "FLOOR_J");
+      u_ring.read_expect(partition_address(k, B_XX), 32'h2000 + 32'(k), "B_XX field");
+      u_ring.read_expect(partition_address(k, B_YY), 32'h1000 + 32'(k), "B_YY field");
+      u_ring.read_expect(partition_address(k, B_XY), 32'hF00D_0BAD + 32'(k), "B_XY");
+      u_ring.read_expect(partition_address(k, MEM_SELECT), 32'(k * 16'h321) & 32'hFFF, "MEM_SELECT field");
+      u_ring.read_expect(partition_address(k, STATUS), 32'h0, "STATUS after a write");
+      u_ring.read_expect(partition_address(k, 8'hFF), 32'h0, "unused partition address");
+      u_ring.read_expect(partition_address(k, CTRL), 32'h0, "CTRL");
+    end
+    u_ring.read_expect(BROADCAST | 16'(B_XY), 32'hF00D_0BAD, "broadcast read");
+    u_ring.write_ok(BROADCAST | 16'(TOLERANCE), 32'h0000_4321);
+    for (int k = 0; k < 4; k++)
+      u_ring.read_expect(partition_address(k, TOLERANCE), 32'h4321, "broadcast write");
+
+    // a second request before the first is answered gets busy and is not performed
+    u_ring.read_ok(RING_STATUS, data);
+    errors_before = data;
+    u_ring.write_ok(SCRATCH, 32'h1111_2222);
+    u_ring.send_request(KIND_READ, partition_address(3, TOLERANCE), '0, first);
+    u_ring.send_request(KIND_WRITE, SCRATCH, 32'h3333_4444, second);
+    u_ring.wait_reply(second, 20000.0, reply, got);
+    check(got && reply.kind == KIND_WRITE_REPLY && reply.status == STATUS_BUSY,
+          $sformatf("second request back to back: got %0d kind %0d status %0d", got, reply.kind, reply.status));
+    u_ring.wait_reply(first, 20000.0, reply, got);
+    check(got && reply.status == STATUS_DONE && reply.data == 32'h4321,
+          $sformatf("first request back to back: got %0d status %0d data %08h", got, reply.status, reply.data));
+    u_ring.read_expect(SCRATCH, 32'h1111_2222, "SCRATCH after a busy write");
+    u_ring.send_request(KIND_WRITE, partition_address(0, TOLERANCE), 32'h99, first);
+    u_ring.send_request(KIND_READ, partition_address(1, TOLERANCE), '0, second);
+    u_ring.wait_reply(second, 20000.0, reply, got);
+    check(got && reply.kind == KIND_READ_REPLY && reply.status == STATUS_BUSY,
+          $sformatf("read after a write back to back: got %0d kind %0d status %0d", got, reply.kind, reply.status));
+    u_ring.wait_reply(first, 20000.0, reply, got);
+    check(got && reply.status == STATUS_DONE, "write answered after a busy reply");
+    u_ring.read_expect(partition_address(0, TOLERANCE), 32'h99, "write before a busy request");
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[15:8] == errors_before[15:8] + 8'd2 && data[1:0] == 2'b00,
+          $sformatf("RING_STATUS %08h after two busy replies, was %08h", data, errors_before));
+
+    // forwarding among own requests
+    for (int i = 0; i < 6; i++) begin
+      u_ring.push_foreign(5);
+      u_ring.read_expect(partition_address(i % 4, TOLERANCE), i % 4 == 0 ? 32'h99 : 32'h4321, "read among forwarded packets");
+      u_ring.push_foreign(3);
+      u_ring.write_ok(SCRATCH, 32'(i));
+    end
+    u_ring.wait_sent();
+    ring_cycles(8);
+    check(u_ring.forwarded > 100, $sformatf("only %0d flits forwarded", u_ring.forwarded));
+
+    // a reply waits for a gap of four cycles
+    u_ring.send_request(KIND_READ, partition_address(2, B_XY), '0, first);
+    u_ring.push_foreign(60);
+    u_ring.wait_reply(first, 40000.0, reply, got);
+    check(got && reply.status == STATUS_DONE && reply.data == 32'hF00D_0BAF,
+          $sformatf("read held behind forwarded traffic: got %0d status %0d data %08h", got, reply.status, reply.data));
+    check(u_ring.transmit.size() == 0, "reply left before the forwarded traffic ended");
+
+    // REG_READ of the TAP meets ring accesses of the same register
+    fork
+      begin
+        logic [31:0] tap_data;
+        bit valid;
+        u_tap.reg_read(SCRATCH, tap_data, valid);
+        check(valid && (tap_data == 32'd5 || tap_data[31:4] == 28'hFACE_000),
+              $sformatf("REG_READ of SCRATCH during ring writes: valid %0d data %08h", valid, tap_data));
+      end
+      begin
+        #(2800.0);
+        for (int i = 0; i < 8; i++)
+          u_ring.write_ok(SCRATCH, 32'hFACE_0000 + 32'(i));
+      end
+    join
+    u_ring.read_expect(SCRATCH, 32'hFACE_0007, "SCRATCH after REG_READ");
+
+    // core reset during a register access ends it with status core in reset, without a hang
+    for (int delay = 0; delay < 60; delay += 3)
+      reset_during_write(1, 0, delay, 300.0);
+    for (int delay = 1; delay < 60; delay += 3)
+      reset_during_write(0, 1, delay, 300.0);
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[0] == 1'b0, $sformatf("RING_STATUS %08h after the core left reset", data));
+    odd_access_ring_reset();
+  endtask
+
+  logic [31:0] scratch_patterns [4] = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0000};
+
+  // a ring reset after an odd number of bridge accesses, the last a start; nothing may be repeated
+  task automatic odd_access_ring_reset();
+    logic [31:0] data;
+    pulse_resets(0, 1, 0, 300.0);
+    ring_cycles(8);
+    u_vectors.pause();
+    u_ring.write_ok(partition_address(0, MAX_ITER), 32'd1);
+    u_ring.write_ok(partition_address(0, ROUNDS), 32'd1);
+    u_ring.write_ok(partition_address(0, CTRL), 32'h2);
+    pulse_resets(0, 1, 0, 300.0);
+    ring_cycles(8);
+    read_state(0, data);
+    check(data[2:0] == 3'd1, $sformatf("partition 0 STATUS %08h, expected waiting for sof", data));
+    read_state(1, data);
+    check(data[2:0] == 3'd0, $sformatf("partition 1 STATUS %08h, expected idle", data));
+    u_ring.read_expect(partition_address(0, MAX_ITER), 32'd1, "after odd accesses and ring reset");
+    u_ring.read_expect(partition_address(0, ROUNDS), 32'd1, "after odd accesses and ring reset");
+    u_weights.accept_any = 1;
+    u_vectors.line_count = 0;
+    u_vectors.start_stream(1, step, 0);
+    while (!u_vectors.samples_done())
+      core_cycles(64);
+    do begin
+      ring_cycles(50);
+      read_state(0, data);
+    end while (data[2:0] != 3'd0);
+    core_cycles(4000);
+    read_state(0, data);
+    check(data[2:0] == 3'd0, $sformatf("partition 0 STATUS %08h: a start was repeated after the ring reset", data));
+    u_ring.read_expect(partition_address(0, INTEGRATIONS), 32'd1, "integrations after odd accesses and ring reset");
+    u_ring.read_expect(partition_address(1, INTEGRATIONS), 32'd0, "partition 1 integrations");
+    u_weights.accept_any = 0;
+    note_inversion();
+  endtask
+
+  // TAP, memory self-test and identity restart
+  task automatic test_bist();
+    logic [127:0] out;
+    logic [69:0] status;
+    logic [31:0] data;
+    logic [3:0] captured;
+    bit valid;
+    bring_up();
+
+    // TAP basics
+    u_tap.read_idcode("after Test-Logic-Reset");
+    u_tap.instruction(IR_BYPASS);
+    u_tap.shift_dr(16, 128'h0000_0000_0000_0000_0000_0000_0000_B5C3, out);
+    check(out[15:0] == 16'h6B86, $sformatf("BYPASS shifted out %04h, expected 6B86", out[15:0]));
+    u_tap.instruction(4'b0101);
+    u_tap.shift_dr(8, 128'hA6, out);
+    check(out[7:0] == 8'h4C, $sformatf("unused instruction shifted out %02h, expected BYPASS", out[7:0]));
+    u_tap.instruction(IR_IDCODE);
+    u_tap.read_idcode("IDCODE instruction");
+    u_ring.write_ok(SCRATCH, 32'h1234_5678);
+    u_tap.reg_read(SCRATCH, data, valid);
+    check(valid && data == 32'h1234_5678, $sformatf("REG_READ SCRATCH: valid %0d data %08h", valid, data));
+    u_tap.reg_read(NODE_INFO, data, valid);
+    check(valid && data == {16'hCA10, 2'b00, NODE_ID, 8'h01}, $sformatf("REG_READ NODE_INFO: valid %0d data %08h", valid, data));
+    u_tap.mbist_control(8'b0000_0110);
+    u_tap.shift_dr(8, 128'h06, out);
+    check(out[7:0] == 8'h06, $sformatf("MBIST_CTRL captured %02h, expected 06", out[7:0]));
+    u_tap.mbist_control(8'b0000_0000);
+    u_tap.mbist_status(status);
+    check(status[1:0] == 2'b00 && status[21:2] == '0, $sformatf("MBIST_STATUS %018h before any test", status));
+
+    // start requested during an integration is held until every partition is idle
+    load_case("r2");
+    write_case_config();
+    load_integration(0);
+    expect_case_weights(0);
+    start_integration(case_rounds(), 0);
+    core_cycles(500);
+    u_tap.mbist_control(8'b0000_0001);
+    while (u_weights.pending() > 0 && $realtime < watchdog_ns) begin
+      logic [31:0] partition_status;
+      read_state(int'($urandom_range(0, 3)), partition_status);
+      if (u_weights.pending() > 0)
+        check(partition_status[2:0] != 3'd5 && partition_status[4] == 1'b0,
+              $sformatf("BIST running with weights still to send, STATUS %08h", partition_status));
+    end
+    check_case_status(0, 1, "r2 with BIST requested");
+    wait_bist_done("BIST after the integration");
+    u_tap.mbist_control(8'b0000_0000);
+
+    // identity after BIST
+    run_case_integration(0, 0, "r2 after BIST");
+
+    // a test aborted by trst_n also restarts from identity
+    u_tap.mbist_control(8'b0000_0001);
+    core_cycles(400);
+    read_state(2, data);
+    check(data[2:0] == 3'd5 && data[4], $sformatf("partition 2 STATUS %08h during BIST", data));
+    u_ring.write_ok(partition_address(2, MEM_SELECT), 32'h0000_0005);
+    u_ring.read_expect(partition_address(2, MEM_DATA_LO), 32'h0, "MEM_DATA_LO during BIST");
+    pulse_resets(0, 0, 1, 300.0);
+    u_tap.reset_logic();
+    u_tap.mbist_status(status);
+    check(status[1] == 1'b0, $sformatf("MBIST_STATUS %018h after trst_n", status));
+    core_cycles(50);
+    read_state(2, data);
+    check(data[2:0] == 3'd0 && !data[4], $sformatf("partition 2 STATUS %08h after BIST aborted", data));
+    run_case_integration(0, 0, "r2 after BIST aborted by trst_n");
+  endtask
+
+  task automatic wait_bist_done(string where);
+    logic [69:0] status;
+    realtime start;
+    start = $realtime;
+    do begin
+      u_tap.idle(40);
+      u_tap.mbist_status(status);
+    end while (!status[0] && $realtime - start < 2.0e6);
+    check(status[0] && !status[1], $sformatf("%s: MBIST_STATUS %018h, not done", where, status));
+    check(status[21:2] == '0, $sformatf("%s: fail bits %05h", where, status[21:2]));
+    for (int k = 0; k < 4; k++)
+      check(status[22 + 12 * k +: 12] == 12'hE00, $sformatf("%s: partition %0d first failure %03h, expected E00", where,
+                                                            k, status[22 + 12 * k +: 12]));
+  endtask
+
+  // saturating accumulators
+  task automatic test_saturation();
+    bring_up();
+    load_case("saturation");
+    write_case_config();
+    run_case_integration(0, 0, "saturation");
+    check_accumulators(0, "", 0, 5, 0, "saturation");
+  endtask
+
+  // a singular element and an all-zero integration
+  task automatic test_singular();
+    bring_up();
+    load_case("singular");
+    write_case_config();
+    run_case_integration(0, 0, "singular");
+    check_top_counters(int'(case_header[11]), "singular");
+    load_case("zero_then_normal");
+    write_case_config();
+    u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
+    run_case_integration(0, 0, "all-zero integration");
+    run_case_integration(1, 0, "integration after the all-zero one");
+  endtask
+
+  // accumulator words after round 0 and after whole integrations
+  task automatic test_accumulators();
+    bring_up();
+    load_case("r2");
+    write_case_config();
+    u_ring.write_ok(BROADCAST | 16'(ROUNDS), 32'd1);
+    load_integration(0);
+    u_weights.accept_any = 1;
+    start_integration(1, 0);
+    wait_integration_done(3.0e6, "r2 stream with one round");
+    note_inversion();
+    u_weights.accept_any = 0;
+    check_accumulators(0, "_round0", 0, 1, 7, "r2 after round 0");
+    u_ring.write_ok(BROADCAST | 16'(ROUNDS), 32'd2);
+    u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
+    run_case_integration(0, 0, "r2");
+    check_accumulators(0, "", 1, 1, 7, "r2");
+    load_case("r1");
+    write_case_config();
+    run_case_integration(0, 0, "r1 integration 0");
+    check_accumulators(0, "", 2, 3, 0, "r1 integration 0");
+    run_case_integration(1, 0, "r1 integration 1");
+    check_accumulators(1, "", 3, 3, 0, "r1 integration 1");
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": test_workload();
+      "reset_alone": test_reset_alone();
+      "reset_min": test_reset_min();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "bist": test_bist();
+      "saturation": test_saturation();
+      "singular": test_singular();
+      "accumulators": test_accumulators();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
