@@ -134,16 +134,17 @@ element, exact and complex, and reduced to ``dr = asr(re, 14)`` and
 element has ``q = 0`` or ``q < FLOOR_J``. All eight checks are made before the
 first weight of the subband is sent, so a failed subband sends none.
 
-For a good subband, ``J`` is written back to the Jones SRAM, its valid bit is
-set, and each weight is ``W_p = inverse(J_p)``::
+For a good subband the valid bit is set, and each weight is ``W_p = inverse(J_p)``::
 
     P = adj(J_p) * (dr - i di)     with adj(J) = [[j11, -j01], [-j10, j00]]
     (r, L) = recip(q)
     W[i][k] = sat(rnd(P[i][k] * r, L + 3), 16)       per component, Q4.12
 
-A failed subband keeps its old weights in the beamformer, sets its bit in
-``FAIL_MASK``, and clears its valid bit, so its next solve restarts from
-identity.
+The solve works in place in the Jones SRAM. A subband whose valid bit is
+clear first has identity written into its 16 words. A failed subband keeps its
+old weights in the beamformer, sets its bit in ``FAIL_MASK``, and clears its
+valid bit, so its next solve restarts from identity. Its words in the Jones
+SRAM hold ``J`` as it stood when the failure was found.
 
 Inversion latency
 -----------------

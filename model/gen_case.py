@@ -2,6 +2,7 @@
 """Write the testbench cases under tests/cases/, or check them against the model."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -141,11 +142,16 @@ CASES = {
 }
 
 
+def package_lanes():
+    text = (REPOSITORY / "rtl" / "cal_pkg.sv").read_text()
+    return int(re.search(r"CORR_LANES\s*=\s*(\d+)", text).group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases (default: all)")
     parser.add_argument("--out", type=Path, default=REPOSITORY / "tests" / "cases")
-    parser.add_argument("--lanes", type=int, default=4, choices=(2, 3, 4))
+    parser.add_argument("--lanes", type=int, default=package_lanes(), choices=(2, 3, 4))
     parser.add_argument("--check", action="store_true", help="compare the files with the model instead")
     parser.add_argument("--list", action="store_true")
     args = parser.parse_args()

@@ -1,7 +1,7 @@
 package cal_pkg;
 
   // correlator sizing
-  localparam int CORR_LANES = 4;
+  localparam int CORR_LANES = 2;
   localparam int CROSS_PAIRS = 28;
   localparam int PRODUCTS_PER_VECTOR = 4 * CROSS_PAIRS;
   localparam int VECTOR_STEP = (PRODUCTS_PER_VECTOR + CORR_LANES - 1) / CORR_LANES + 1;

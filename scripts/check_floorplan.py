@@ -35,7 +35,7 @@ def edge_of(box, die, tolerance):
 
 def pin_side(inst, dbu):
     # side of the macro that carries its signal pins, in the placed orientation
-    bbox = box_um(inst.getBBox().getBox(), dbu)
+    bbox = box_um(inst.getBBox(), dbu)
     centre_x = (bbox[0] + bbox[2]) / 2
     centre_y = (bbox[1] + bbox[3]) / 2
     sum_x = 0.0
@@ -130,7 +130,7 @@ def check_macros(block, targets, failures):
         return
     keepouts = []
     for inst in macros:
-        x0, y0, x1, y1 = box_um(inst.getBBox().getBox(), dbu)
+        x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
         keepouts.append((inst.getName(), x0 - halo, y0 - halo, x1 + halo, y1 + halo))
     intruders = 0
     first = ""
@@ -141,7 +141,7 @@ def check_macros(block, targets, failures):
             continue
         if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
             continue
-        x0, y0, x1, y1 = box_um(inst.getBBox().getBox(), dbu)
+        x0, y0, x1, y1 = box_um(inst.getBBox(), dbu)
         for name, kx0, ky0, kx1, ky1 in keepouts:
             if x1 > kx0 + slack and x0 < kx1 - slack and y1 > ky0 + slack and y0 < ky1 - slack:
                 intruders += 1

@@ -321,11 +321,12 @@ def solve_partition(acc_words, state, cfg, keep_trace=False):
         result = solve_subband(subband_words(acc_words, s), init, cfg, keep_trace)
         results.append(result)
         iterations += result.sweeps
+        # the solve works in the Jones SRAM, so a failed subband leaves J as it stood at the failure
+        state.store(s, result.jones)
         if result.failed:
             fail_mask |= 1 << s
             state.valid[s] = False
             continue
-        state.store(s, result.jones)
         state.valid[s] = True
         weights.extend(((s << 3) | e, w) for e, w in enumerate(result.weights))
     return PartitionSolve(subbands=results, weights=weights, fail_mask=fail_mask,

@@ -81,13 +81,7 @@ def expected_words(result):
                 packed = (packed << 32) | (pack16(re) << 16) | pack16(im)
         words += [tag] + [(packed >> (96 - 32 * k)) & 0xFFFF_FFFF for k in range(4)]
     words += [0] * (3 + 128 * 5 - len(words))
-    # the solve works in the Jones store, so a failed subband holds J as it stood at the failure
     image = list(result.state.jones_sram)
-    for s, subband in enumerate(result.subbands):
-        if subband.failed:
-            for e, jones_p in enumerate(subband.jones):
-                address = jones_address(s, e)
-                image[address], image[address + 1] = pack_jones_words(jones_p)
     for word in image:
         words += [(word >> 32) & 0xFFFF_FFFF, word & 0xFFFF_FFFF]
     return words
