@@ -208,8 +208,10 @@ Ring packets
 ~~~~~~~~~~~~
 
 A flit moves in every ``clk_ring`` cycle with ``ring_in_valid`` high. A packet
-is a run of consecutive valid flits, and packets are separated by at least one
-cycle with valid low.
+is a run of consecutive valid flits, as many as its kind gives. A packet may
+follow another without an idle cycle, and a run that ends early is dropped.
+After a ring reset the node ignores flits until it has seen a cycle with valid
+low.
 
 ===== =======================================================================
 Flit  Content
@@ -231,13 +233,14 @@ unchanged exactly four ``clk_ring`` cycles after it arrived.
 
 The node handles one request at a time. A request that arrives while an
 earlier one has not yet been answered gets a reply with status busy and is not
-performed. The node holds up to two replies. A reply leaves only where it is
-separated from forwarded flits by at least one idle cycle on each side. A
-reply of four flits that starts on ``ring_out`` in cycle ``t`` therefore needs
-the input idle in cycles ``t - 5`` to ``t``, and one of two flits in cycles
-``t - 5`` to ``t - 2``. The ring master must leave gaps of at least six idle
-cycles. A request that finds both reply slots full is dropped and counted in
-``RING_STATUS``.
+performed, and a busy reply to a read carries data 0. The node holds up to two
+replies, one for the request in service and one for a busy reply. A reply
+starts on ``ring_out`` only after an idle output cycle and when none of the four
+previous input cycles carried a flit to forward, so forwarded flits keep their
+fixed delay. A forwarded packet may follow a reply directly. The ring master
+must leave gaps of at least five idle cycles for replies to leave. A request
+that finds both reply slots full is dropped, and each busy reply, dropped or
+cut request and core-in-reset reply is counted in ``RING_STATUS``.
 
 Addresses
 ~~~~~~~~~
@@ -318,8 +321,9 @@ BYPASS       1111   1
 others              1     as BYPASS
 ============ ====== ===== ==========================================================
 
-MBIST_CTRL: an Update-DR with ``start`` set requests BIST of the selected
-macros (all five when the select field is 0) in every partition. The request is
+MBIST_CTRL: an Update-DR with ``start`` set requests BIST in every partition.
+Every macro is tested, and the select field chooses which macros' results
+MBIST_STATUS reports (all five when it is 0). The request is
 held until every partition is idle, then all four partitions run. A request
 while a test runs is ignored. Algorithm codes 1 to 3 act as 0. Once all four
 partitions report done, the BIST sequencer lowers ``bist_start``, and
@@ -334,7 +338,9 @@ top 3 bits (7 when none) and its first failing address in the low 9.
 REG_READ: Update-DR starts a read of the ring node register named by ``[15:0]``.
 An address outside the ring node's file reads 0.
 The next Capture-DR loads the data and sets ``[48]`` if the read has finished,
-which takes at most four ``clk_ring`` cycles after Update-DR.
+which takes up to three ``clk_ring`` cycles and three ``tck`` cycles after
+Update-DR, so a Capture-DR that follows straight after Update-DR shows ``[48]``
+low.
 
 ``tdo`` changes on the falling edge of ``tck`` and ``tdo_oe`` is high in
 Shift-IR and Shift-DR.

@@ -78,21 +78,33 @@ module cal_bist_seq (
     end
   end
 
-  // results of one partition: fail bits of the selected macros and the first of them
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      masked_fail[k] = bist_fail[k] & macro_mask;
-      first_fail_next[k] = {3'd7, 9'd0};
-      for (int m = 4; m >= 0; m--) begin
-        if (masked_fail[k][m]) begin
-          first_fail_next[k] = {3'(m), 9'd0};
-        end
-      end
-      // the partition reports the address of its lowest failing macro only
-      if (masked_fail[k] != 5'b00000 && (bist_fail[k] & ~(bist_fail[k] - 5'd1)) == (masked_fail[k] & ~(masked_fail[k] - 5'd1))) begin
-        first_fail_next[k][8:0] = bist_fail_addr[k];
-      end
+  // results of each partition: fail bits of the selected macros and the first of them
+  for (genvar k = 0; k < 4; k++) begin : g_result
+    logic [4:0] failed;
+    logic [4:0] selected;
+    logic [4:0] lowest_failed;
+    logic [4:0] lowest_selected;
+    logic [2:0] first_macro;
+
+    assign failed = bist_fail[k];
+    assign selected = failed & macro_mask;
+    assign lowest_failed = failed & ~(failed - 5'd1);
+    assign lowest_selected = selected & ~(selected - 5'd1);
+
+    always_comb begin
+      case (lowest_selected)
+        5'b00001: first_macro = 3'd0;
+        5'b00010: first_macro = 3'd1;
+        5'b00100: first_macro = 3'd2;
+        5'b01000: first_macro = 3'd3;
+        5'b10000: first_macro = 3'd4;
+        default: first_macro = 3'd7;
+      endcase
     end
+
+    // the partition reports the address of its lowest failing macro only
+    assign masked_fail[k] = selected;
+    assign first_fail_next[k] = {first_macro, (selected != 5'b00000 && lowest_selected == lowest_failed) ? bist_fail_addr[k] : 9'd0};
   end
 
   // test sequence; bist_done is used only after it has been seen low in this test

@@ -113,13 +113,9 @@ module cal_bridge_core (
   end
 
   // top registers
-  always_comb begin
-    case (request_address[7:0])
-      REG_TOP_STATUS: top_read_data = {28'h0, overflow_sticky};
-      REG_WEIGHT_WORDS: top_read_data = weight_words;
-      default: top_read_data = 32'h0;
-    endcase
-  end
+  assign top_read_data = request_address[7:0] == REG_TOP_STATUS ? {28'h0, overflow_sticky} :
+                         request_address[7:0] == REG_WEIGHT_WORDS ? weight_words :
+                         32'h0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

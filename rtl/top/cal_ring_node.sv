@@ -114,8 +114,8 @@ module cal_ring_node #(
 
   // packet framing: a packet ends after the length its kind gives, or where valid falls
   assign header = ring_in_valid && framed && flit_index == 2'd0;
-  assign header_ours = ring_in_data[15:14] inside {KIND_READ, KIND_WRITE} && ring_in_data[13:8] == NODE_ID;
-  assign header_last = ring_in_data[15:14] inside {KIND_WRITE, KIND_READ_REPLY} ? 2'd3 : 2'd1;
+  assign header_ours = (ring_in_data[15:14] == KIND_READ || ring_in_data[15:14] == KIND_WRITE) && ring_in_data[13:8] == NODE_ID;
+  assign header_last = (ring_in_data[15:14] == KIND_WRITE || ring_in_data[15:14] == KIND_READ_REPLY) ? 2'd3 : 2'd1;
   assign consume = header ? header_ours : taking;
   assign forward = ring_in_valid && framed && !consume;
 
@@ -202,14 +202,10 @@ module cal_ring_node #(
   assign send_data = choose_main ? main_data : 32'h0;
   assign send_last = send_index == (send_read ? 2'd3 : 2'd1);
 
-  always_comb begin
-    case (send_index)
-      2'd0: send_flit = {send_read ? KIND_READ_REPLY : KIND_WRITE_REPLY, NODE_ID, send_tag, 2'b00, send_status};
-      2'd1: send_flit = send_address;
-      2'd2: send_flit = send_data[31:16];
-      default: send_flit = send_data[15:0];
-    endcase
-  end
+  assign send_flit = send_index == 2'd0 ? {send_read ? KIND_READ_REPLY : KIND_WRITE_REPLY, NODE_ID, send_tag, 2'b00, send_status} :
+                     send_index == 2'd1 ? send_address :
+                     send_index == 2'd2 ? send_data[31:16] :
+                     send_data[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -242,7 +238,7 @@ module cal_ring_node #(
 
   // request service
   assign in_ring_range = request_address[15:8] == 8'h00;
-  assign in_core_range = request_address[15:8] inside {8'h10, 8'h20, 8'h30, 8'h40, 8'h50, 8'h60};
+  assign in_core_range = request_address[11:8] == 4'h0 && request_address[15:12] >= 4'h1 && request_address[15:12] <= 4'h6;
   assign request_read_data = ring_register(request_address, scratch, errors, bridge_busy, core_in_reset);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -830,7 +830,23 @@ module control_tb;
     if (status[1:0] !== 2'b00) fail($sformatf("MBIST_STATUS after abort %b", status[1:0]));
     if (bist_start !== 1'b0) fail("bist_start after abort");
     u_part0.bist_cycles = 300;
-    $display("tap: trst_n abort checked");
+
+    // results survive a tap reset and are cleared by a core reset
+    run_mbist(5'b00000, 5'b11111);
+    trst_n = 1'b0;
+    #(RESET_NS);
+    trst_n = 1'b1;
+    tap_reset();
+    read_mbist_status(status);
+    if (status !== expected_status(5'b11111)) fail($sformatf("MBIST_STATUS after a tap reset %h", status));
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    tap_idle(10);
+    read_mbist_status(status);
+    if (status !== {{4{3'd7, 9'd0}}, 22'd0}) fail($sformatf("MBIST_STATUS after a core reset %h", status));
+    if (bist_start !== 1'b0) fail("bist_start after the resets");
+    $display("tap: trst_n abort and MBIST_STATUS across resets checked");
   endtask
 
   // watchdog
