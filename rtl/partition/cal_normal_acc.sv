@@ -5,13 +5,18 @@ module cal_normal_acc
   input  logic                            rst_n,
 
   input  logic signed [PRODUCT_WIDTH-1:0] product [4],
+  input  solver_op_t                      op,
   input  solver_op_t                      op_stage1,
   input  solver_op_t                      op_stage3,
   input  logic [3:0]                      exponent,
   input  logic                            normalize,
+  input  logic [2:0]                      normalize_pair,
 
   output logic signed [SUM_WIDTH-1:0]     sum,
-  output logic [ACC_WIDTH*ACCS-1:0]       acc,
+  output logic [ACC_WIDTH-1:0]            read_value,
+  output logic [ACC_WIDTH-1:0]            acc_g00,
+  output logic [ACC_WIDTH-1:0]            acc_g11,
+  output logic [ACC_WIDTH-1:0]            acc_g01_im,
   output logic [16*8-1:0]                 norm_n,
   output logic [15:0]                     norm_a,
   output logic [15:0]                     norm_d,
@@ -33,12 +38,14 @@ module cal_normal_acc
     if (!rst_n) begin
       keep_high <= 1'b1;
       keep_low <= 1'b1;
-      sum <= '0;
     end else begin
       keep_high <= (op_stage1.nr != NR_MUL_E);
       keep_low <= (op_stage1.nr == NR_IDLE || op_stage1.nr == NR_LOAD);
-      sum <= (product[0] + product[1]) + (upper[0] + upper[1]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    sum <= SUM_WIDTH'(product[0]) + SUM_WIDTH'(product[1]) + SUM_WIDTH'(upper[0]) + SUM_WIDTH'(upper[1]);
   end
 
   // destination and scale of each operation
@@ -80,70 +87,83 @@ module cal_normal_acc
     endcase
   end
 
+  // one read port, used by accumulation, normalization and the final products in turn
+  logic                        accumulate;
+  logic [3:0]                  read_index;
+  logic signed [ACC_WIDTH-1:0] pair_value;
+  always_comb begin
+    accumulate = write && !op_stage3.clear;
+    if (accumulate) begin
+      read_index = target;
+    end else if (normalize) begin
+      read_index = {normalize_pair, 1'b0};
+    end else begin
+      read_index = {1'b0, op.index[2:0]};
+    end
+    read_value = value[read_index];
+    pair_value = value[{normalize_pair, 1'b1}];
+  end
+
   logic signed [ACC_WIDTH-1:0] addend;
   logic signed [ACC_WIDTH-1:0] base;
+  logic signed [ACC_WIDTH-1:0] result;
   assign addend = ACC_WIDTH'(sum) <<< shift;
-  assign base = op_stage3.clear ? '0 : value[target];
+  assign base = accumulate ? read_value : '0;
+  assign result = base + addend;
 
-  // normalization shift shared by N and G
-  logic [ACC_WIDTH-1:0] magnitude;
-  logic [5:0] length;
-  logic signed [6:0] norm_shift;
-  always_comb begin
-    magnitude = '0;
-    for (int n = 0; n < ACCS; n++) begin
-      magnitude = magnitude | (value[n] ^ {ACC_WIDTH{value[n][ACC_WIDTH-1]}});
+  // magnitudes of the final N and G values, gathered as the last term writes them
+  logic [ACC_WIDTH-1:0] spread;
+  logic                 gather;
+  assign gather = (op_stage3.kind == OP_N || op_stage3.kind == OP_G);
+  always_ff @(posedge clk) begin
+    if (gather && op_stage3.clear) begin
+      spread <= '0;
+    end else if (gather && op_stage3.last) begin
+      spread <= spread | (result ^ {ACC_WIDTH{result[ACC_WIDTH-1]}});
     end
+  end
+
+  // shared normalization shift, applied to two values per cycle
+  logic [5:0] length;
+  always_comb begin
     length = '0;
     for (int b = 0; b < ACC_WIDTH; b++) begin
-      if (magnitude[b]) begin
+      if (spread[b]) begin
         length = 6'(b + 1);
       end
     end
-    norm_shift = $signed({1'b0, length}) - 7'sd15;
   end
 
+  // asr(x, length - 15) taken as a 16-bit window of x << 15
   function automatic logic [15:0] scaled(input logic signed [ACC_WIDTH-1:0] x,
-                                         input logic signed [6:0] amount);
-    logic signed [ACC_WIDTH-1:0] shifted;
-    if (amount >= 0) begin
-      shifted = x >>> amount;
-    end else begin
-      shifted = x <<< (-amount);
-    end
-    scaled = shifted[15:0];
+                                         input logic [5:0] offset);
+    logic signed [ACC_WIDTH+14:0] extended;
+    extended = {x, 15'd0};
+    scaled = 16'(extended >>> offset);
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < ACCS; n++) begin
-        value[n] <= '0;
-      end
-      norm_n <= '0;
-      norm_a <= '0;
-      norm_d <= '0;
-      norm_c_re <= '0;
-      norm_c_im <= '0;
-    end else begin
-      if (write) begin
-        value[target] <= base + addend;
-      end
-      if (normalize) begin
-        for (int n = 0; n < 8; n++) begin
-          norm_n[16*n +: 16] <= scaled(value[n], norm_shift);
-        end
-        norm_a <= scaled(value[ACC_G00], norm_shift);
-        norm_d <= scaled(value[ACC_G11], norm_shift);
-        norm_c_re <= scaled(value[ACC_G01_RE], norm_shift);
-        norm_c_im <= scaled(value[ACC_G01_IM], norm_shift);
-      end
+  logic [15:0] norm [ACCS];
+  always_ff @(posedge clk) begin
+    if (write) begin
+      value[target] <= result;
+    end
+    if (normalize) begin
+      norm[{normalize_pair, 1'b0}] <= scaled(read_value, length);
+      norm[{normalize_pair, 1'b1}] <= scaled(pair_value, length);
     end
   end
 
   always_comb begin
-    for (int n = 0; n < ACCS; n++) begin
-      acc[ACC_WIDTH*n +: ACC_WIDTH] = value[n];
+    for (int n = 0; n < 8; n++) begin
+      norm_n[16*n +: 16] = norm[n];
     end
+    norm_a = norm[ACC_G00];
+    norm_d = norm[ACC_G11];
+    norm_c_re = norm[ACC_G01_RE];
+    norm_c_im = norm[ACC_G01_IM];
+    acc_g00 = value[ACC_G00];
+    acc_g11 = value[ACC_G11];
+    acc_g01_im = value[ACC_G01_IM];
   end
 
 endmodule

@@ -46,26 +46,31 @@ module cal_reciprocal
     end
   end
 
-  // newton-raphson step r = r e / 2^31, e = 2^32 - d r
+  // newton-raphson step r = r e / 2^31, e = 2^32 - d r; the new estimate is passed on
+  // in the cycle it is formed to save a cycle in each step
   logic [48:0] scaled;
   logic [17:0] step;
+  logic [15:0] refined;
+  logic [15:0] estimate_q;
   always_comb begin
     scaled = {product_high[32:0], 16'd0} + {17'd0, product_low[31:0]};
     step = scaled[48:31];
+    refined = (step > 18'd65535) ? 16'hffff : step[15:0];
+    estimate = (op_stage2.nr == NR_MUL_E) ? refined : estimate_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       divisor <= '0;
-      estimate <= '0;
+      estimate_q <= '0;
       length <= '0;
     end else begin
       if (op.nr == NR_LOAD) begin
         divisor <= normalized;
-        estimate <= SEEDS[16*normalized[14:10] +: 16];
+        estimate_q <= SEEDS[16*normalized[14:10] +: 16];
         length <= argument_length;
       end else if (op_stage2.nr == NR_MUL_E) begin
-        estimate <= (step > 18'd65535) ? 16'hffff : step[15:0];
+        estimate_q <= refined;
       end
     end
   end

@@ -69,7 +69,7 @@ module cal_solver
   localparam logic [63:0] IDENTITY_UPPER = 64'h4000_0000_0000_0000;
   localparam logic [63:0] IDENTITY_LOWER = 64'h0000_0000_4000_0000;
   localparam int TERM_SLOTS = 20;
-  localparam int INVERT_STEPS = 29;
+  localparam int INVERT_STEPS = 32;
   localparam int CHECK_STEPS = 18;
   localparam int WEIGHT_STEPS = 44;
 
@@ -101,7 +101,10 @@ module cal_solver
   // datapath
   logic signed [PRODUCT_WIDTH-1:0] product [4];
   logic signed [SUM_WIDTH-1:0]     sum;
-  logic [ACC_WIDTH*ACCS-1:0]       acc;
+  logic [ACC_WIDTH-1:0]            read_value;
+  logic [ACC_WIDTH-1:0]            acc_g00;
+  logic [ACC_WIDTH-1:0]            acc_g11;
+  logic [ACC_WIDTH-1:0]            acc_g01_im;
   logic [16*8-1:0]                 norm_n;
   logic [15:0]                     norm_a;
   logic [15:0]                     norm_d;
@@ -110,14 +113,14 @@ module cal_solver
   logic [15:0]                     recip_d;
   logic [15:0]                     recip_r;
   logic [5:0]                      recip_length;
-  logic [15:0]                     result_a;
-  logic [15:0]                     result_b;
-  logic [1:0]                      entry_write;
+  logic [15:0]                     result;
+  logic                            entry_write;
   logic [2:0]                      entry_index;
-  logic [31:0]                     entry_data;
+  logic [15:0]                     entry_data;
   logic [127:0]                    entries;
   logic [16:0]                     change;
   logic                            normalize;
+  logic [2:0]                      normalize_pair;
   logic                            clear_change;
 
   // element pairs of the current term
@@ -143,6 +146,7 @@ module cal_solver
   logic [8:0] next_acc_addr;
   read_tag_t  next_acc_tag;
   logic       next_normalize;
+  logic [2:0] next_normalize_pair;
   logic       next_check;
   logic [4:0] slot;
   logic [2:0] n_slot;
@@ -158,6 +162,7 @@ module cal_solver
     next_acc_addr = 9'(subband) * 9'd28 + {4'd0, pair};
     next_acc_tag = RD_NONE;
     next_normalize = 1'b0;
+    next_normalize_pair = '0;
     next_check = 1'b0;
     case (state)
       ST_SCAN: begin
@@ -182,11 +187,13 @@ module cal_solver
           next_op.kind = OP_N;
           next_op.index = {1'b0, n_slot[1], n_slot[2], n_slot[0]};
           next_op.clear = (term == 3'd0);
+          next_op.last = (term == 3'd6);
           next_op.transpose = (element > partner);
         end else begin
           next_op.kind = OP_G;
           next_op.index = {2'b00, slot[1:0]};
           next_op.clear = (term == 3'd0);
+          next_op.last = (term == 3'd6);
         end
         next_jones_addr = {subband, partner, slot[1]};
         if (slot == 5'd1 || slot == 5'd3) begin
@@ -204,44 +211,47 @@ module cal_solver
         end
       end
       ST_INVERT: begin
+        // G pairs first for the determinant, then the rows of N
         case (step)
-          6'd3: next_normalize = 1'b1;
-          6'd4: next_op.kind = OP_DET;
-          6'd5: next_op.kind = OP_M;
-          6'd6: next_op.kind = OP_M;
-          6'd7: next_op.kind = OP_M;
-          6'd8: next_op.kind = OP_M;
-          6'd9: next_op.kind = OP_M;
-          6'd11: next_op.kind = OP_M;
-          6'd12: next_op.kind = OP_M;
-          6'd13: next_op.kind = OP_M;
-          6'd18: next_op.kind = OP_FINAL;
-          6'd19: next_op.kind = OP_FINAL;
-          6'd20: next_op.kind = OP_FINAL;
-          6'd21: next_op.kind = OP_FINAL;
+          6'd3: next_normalize_pair = 3'd4;
+          6'd4: next_normalize_pair = 3'd5;
+          6'd5: next_normalize_pair = 3'd0;
+          6'd6: next_normalize_pair = 3'd1;
+          6'd7: next_normalize_pair = 3'd2;
+          6'd8: next_normalize_pair = 3'd3;
           default: begin
           end
         endcase
-        case (step)
-          6'd5: next_op.index = 4'd0;
-          6'd6: next_op.index = 4'd1;
-          6'd7: next_op.index = 4'd2;
-          6'd8: next_op.index = 4'd3;
-          6'd9: next_op.index = 4'd4;
-          6'd11: next_op.index = 4'd5;
-          6'd12: next_op.index = 4'd6;
-          6'd13: next_op.index = 4'd7;
-          6'd19: next_op.index = 4'd1;
-          6'd20: next_op.index = 4'd2;
-          6'd21: next_op.index = 4'd3;
-          default: begin
-          end
-        endcase
+        next_normalize = (step >= 6'd3 && step <= 6'd8);
+
+        // the candidate products use three multipliers, so they avoid the
+        // steps of the reciprocal that take the upper two
         next_op.clear = 1'b1;
         case (step)
-          6'd7: next_op.nr = NR_LOAD;
-          6'd8: next_op.nr = NR_MUL_D;
-          6'd10: next_op.nr = NR_MUL_E;
+          6'd5: next_op.kind = OP_DET;
+          6'd7, 6'd8, 6'd9, 6'd10, 6'd12, 6'd13, 6'd14, 6'd16: next_op.kind = OP_M;
+          default: begin
+          end
+        endcase
+        case (step)
+          6'd8: next_op.index = 4'd1;
+          6'd9: next_op.index = 4'd2;
+          6'd10: next_op.index = 4'd3;
+          6'd12: next_op.index = 4'd4;
+          6'd13: next_op.index = 4'd5;
+          6'd14: next_op.index = 4'd6;
+          6'd16: next_op.index = 4'd7;
+          default: begin
+          end
+        endcase
+        if (step >= 6'd17 && step <= 6'd24) begin
+          next_op.kind = OP_FINAL;
+          next_op.index = 4'(step - 6'd17);
+        end
+        case (step)
+          6'd8: next_op.nr = NR_LOAD;
+          6'd9: next_op.nr = NR_MUL_D;
+          6'd11: next_op.nr = NR_MUL_E;
           6'd13: next_op.nr = NR_MUL_D;
           6'd15: next_op.nr = NR_MUL_E;
           default: begin
@@ -252,8 +262,8 @@ module cal_solver
           next_jones_addr = {subband, element, step[1]};
           next_jones_tag = step[1] ? RD_ENTRY1 : RD_ENTRY0;
         end
-        if ((step == 6'd25 || step == 6'd27) && !failed) begin
-          next_jones_addr = {subband, element, step[1]};
+        if ((step == 6'd26 || step == 6'd30) && !failed) begin
+          next_jones_addr = {subband, element, step[2]};
         end
       end
       ST_CHECK, ST_WEIGHT: begin
@@ -321,9 +331,9 @@ module cal_solver
       next_jones_write = 1'b1;
       next_jones_data = step[0] ? IDENTITY_LOWER : IDENTITY_UPPER;
     end
-    if (state == ST_INVERT && !failed && (step == 6'd25 || step == 6'd27)) begin
+    if (state == ST_INVERT && !failed && (step == 6'd26 || step == 6'd30)) begin
       next_jones_write = 1'b1;
-      next_jones_data = step[1] ? entries[63:0] : entries[127:64];
+      next_jones_data = step[2] ? entries[63:0] : entries[127:64];
     end
   end
 
@@ -349,8 +359,7 @@ module cal_solver
   logic det_fails;
   logic q_fails;
   assign det_fails = (sum <= 0) || (sum < $signed({4'd0, floor_g}));
-  assign q_fails = (acc[ACC_WIDTH*ACC_G00 +: ACC_WIDTH] == '0)
-                   || (acc[ACC_WIDTH*ACC_G00 +: ACC_WIDTH] < {8'd0, floor_j});
+  assign q_fails = (acc_g00 == '0) || (acc_g00 < {8'd0, floor_j});
 
   assign clear_change = (state == ST_LEAD) && (element == 3'd0) && (step == 6'd0);
 
@@ -379,6 +388,7 @@ module cal_solver
       op_stage3 <= OP_NONE;
       op_stage4 <= OP_NONE;
       normalize <= 1'b0;
+      normalize_pair <= '0;
       acc_rd_en <= 1'b0;
       acc_rd_addr <= '0;
       acc_tag <= RD_NONE;
@@ -402,6 +412,7 @@ module cal_solver
       op_stage3 <= op_stage2;
       op_stage4 <= op_stage3;
       normalize <= next_normalize;
+      normalize_pair <= next_normalize_pair;
       check_q <= next_check;
 
       // memory requests
@@ -440,7 +451,7 @@ module cal_solver
       end else if (inv_count != 8'hff) begin
         inv_count <= inv_count + 8'd1;
       end
-      if (op_stage3.kind == OP_FINAL && op_stage3.index[1:0] == 2'd3 && !failed
+      if (op_stage3.kind == OP_FINAL && op_stage3.index[2:0] == 3'd7 && !failed
           && inv_count + 8'd1 > inv_cycles) begin
         inv_cycles <= inv_count + 8'd1;
       end
@@ -593,7 +604,9 @@ module cal_solver
     .norm_d       (norm_d),
     .norm_c_re    (norm_c_re),
     .norm_c_im    (norm_c_im),
-    .acc          (acc),
+    .read_value   (read_value),
+    .acc_g11      (acc_g11),
+    .acc_g01_im   (acc_g01_im),
     .recip_d      (recip_d),
     .recip_r      (recip_r),
     .product      (product),
@@ -601,20 +614,25 @@ module cal_solver
   );
 
   cal_normal_acc u_normal_acc (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .product    (product),
-    .op_stage1  (op_stage1),
-    .op_stage3  (op_stage3),
-    .exponent   (exponent),
-    .normalize  (normalize),
-    .sum        (sum),
-    .acc        (acc),
-    .norm_n     (norm_n),
-    .norm_a     (norm_a),
-    .norm_d     (norm_d),
-    .norm_c_re  (norm_c_re),
-    .norm_c_im  (norm_c_im)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .product        (product),
+    .op             (op_q),
+    .op_stage1      (op_stage1),
+    .op_stage3      (op_stage3),
+    .exponent       (exponent),
+    .normalize      (normalize),
+    .normalize_pair (normalize_pair),
+    .sum            (sum),
+    .read_value     (read_value),
+    .acc_g00        (acc_g00),
+    .acc_g11        (acc_g11),
+    .acc_g01_im     (acc_g01_im),
+    .norm_n         (norm_n),
+    .norm_a         (norm_a),
+    .norm_d         (norm_d),
+    .norm_c_re      (norm_c_re),
+    .norm_c_im      (norm_c_im)
   );
 
   cal_reciprocal u_reciprocal (
@@ -623,7 +641,7 @@ module cal_solver
     .op           (op_q),
     .op_stage2    (op_stage2),
     .sum          (sum),
-    .acc_g00      (acc[ACC_WIDTH*ACC_G00 +: ACC_WIDTH]),
+    .acc_g00      (acc_g00),
     .product_high (product[2]),
     .product_low  (product[3]),
     .divisor      (recip_d),
@@ -637,16 +655,14 @@ module cal_solver
     .op_stage2  (op_stage2),
     .product    (product),
     .length     (recip_length),
-    .result_a   (result_a),
-    .result_b   (result_b)
+    .result     (result)
   );
 
   cal_update u_update (
     .clk          (clk),
     .rst_n        (rst_n),
     .op_stage4    (op_stage4),
-    .result_a     (result_a),
-    .result_b     (result_b),
+    .result       (result),
     .entries      (entries),
     .average      (sweep[0]),
     .clear_change (clear_change),

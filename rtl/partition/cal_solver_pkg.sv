@@ -27,12 +27,13 @@ package cal_solver_pkg;
     op_kind_t   kind;
     logic [3:0] index;
     logic       clear;
+    logic       last;
     logic       transpose;
     nr_step_t   nr;
     logic       nr_from_acc;
   } solver_op_t;
 
-  localparam solver_op_t OP_NONE = '{kind: OP_IDLE, index: 4'd0, clear: 1'b0, transpose: 1'b0,
+  localparam solver_op_t OP_NONE = '{kind: OP_IDLE, index: 4'd0, clear: 1'b0, last: 1'b0, transpose: 1'b0,
                                      nr: NR_IDLE, nr_from_acc: 1'b0};
 
   // accumulator bank

@@ -19,16 +19,18 @@ module cal_term_engine
   input  logic                          jones_row,
   input  logic [63:0]                   jones_rdata,
 
-  input  logic [1:0]                    entry_write,
+  input  logic                          entry_write,
   input  logic [2:0]                    entry_index,
-  input  logic [31:0]                   entry_data,
+  input  logic [15:0]                   entry_data,
 
   input  logic [16*8-1:0]               norm_n,
   input  logic [15:0]                   norm_a,
   input  logic [15:0]                   norm_d,
   input  logic [15:0]                   norm_c_re,
   input  logic [15:0]                   norm_c_im,
-  input  logic [ACC_WIDTH*ACCS-1:0]     acc,
+  input  logic [ACC_WIDTH-1:0]          read_value,
+  input  logic [ACC_WIDTH-1:0]          acc_g11,
+  input  logic [ACC_WIDTH-1:0]          acc_g01_im,
   input  logic [15:0]                   recip_d,
   input  logic [15:0]                   recip_r,
 
@@ -43,22 +45,15 @@ module cal_term_engine
   logic signed [16:0] operand_b [4];
   logic signed [16:0] next_a [4];
   logic signed [16:0] next_b [4];
+  logic [3:0]         next_negate;
+  logic [3:0]         operand_negate;
 
   function automatic logic signed [16:0] pos(input logic [15:0] value);
     pos = {value[15], value};
   endfunction
 
-  function automatic logic signed [16:0] neg(input logic [15:0] value);
-    neg = -{value[15], value};
-  endfunction
-
   function automatic logic signed [16:0] unsigned17(input logic [15:0] value);
     unsigned17 = {1'b0, value};
-  endfunction
-
-  function automatic logic [15:0] acc_bits(input logic [ACC_WIDTH*ACCS-1:0] bank, input logic [3:0] index,
-                                           input int low);
-    acc_bits = bank[ACC_WIDTH*index + low +: 16];
   endfunction
 
   // operand views
@@ -86,10 +81,10 @@ module cal_term_engine
   logic signed [16:0] det_re_low;
   logic signed [16:0] det_im_high;
   logic signed [16:0] det_im_low;
-  assign det_re_high = {{13{acc[ACC_WIDTH*ACC_G11 + 33]}}, acc[ACC_WIDTH*ACC_G11 + 30 +: 4]};
-  assign det_re_low = unsigned17(acc_bits(acc, 4'(ACC_G11), 14));
-  assign det_im_high = {{13{acc[ACC_WIDTH*ACC_G01_IM + 33]}}, acc[ACC_WIDTH*ACC_G01_IM + 30 +: 4]};
-  assign det_im_low = unsigned17(acc_bits(acc, 4'(ACC_G01_IM), 14));
+  assign det_re_high = {{13{acc_g11[33]}}, acc_g11[30 +: 4]};
+  assign det_re_low = unsigned17(acc_g11[14 +: 16]);
+  assign det_im_high = {{13{acc_g01_im[33]}}, acc_g01_im[30 +: 4]};
+  assign det_im_low = unsigned17(acc_g01_im[14 +: 16]);
 
   // newton-raphson error term from the product of the previous step
   logic [32:0] recip_error;
@@ -99,8 +94,6 @@ module cal_term_engine
   logic       row;
   logic       col;
   logic       imag;
-  logic [2:0] lane_a;
-  logic [2:0] lane_b;
   logic [1:0] w0;
   logic [1:0] w1;
   logic       adj_negate;
@@ -109,12 +102,11 @@ module cal_term_engine
     row = op.index[2];
     col = op.index[1];
     imag = op.index[0];
-    lane_a = {op.index[1:0], 1'b0};
-    lane_b = {op.index[1:0], 1'b1};
     w0 = op.transpose ? {1'b0, row} : {row, 1'b0};
     w1 = op.transpose ? {1'b1, row} : {row, 1'b1};
     adj_negate = op.index[3] ^ op.index[2];
     adj_entry = adj_negate ? {op.index[3], op.index[2], 1'b0} : {~op.index[3], ~op.index[2], 1'b0};
+    next_negate = '0;
     for (int m = 0; m < 4; m++) begin
       next_a[m] = '0;
       next_b[m] = '0;
@@ -131,27 +123,33 @@ module cal_term_engine
             next_b[2] = pos(j_im[1]);
           end
           2'b01: begin
-            next_a[0] = neg(b_xx);
+            next_a[0] = pos(b_xx);
+            next_negate[0] = 1'b1;
             next_b[0] = pos(j_im[0]);
             next_a[1] = pos(b_xy[15:0]);
             next_b[1] = pos(j_re[1]);
-            next_a[2] = neg(b_xy[31:16]);
+            next_a[2] = pos(b_xy[31:16]);
+            next_negate[2] = 1'b1;
             next_b[2] = pos(j_im[1]);
           end
           2'b10: begin
             next_a[0] = pos(b_xy[31:16]);
             next_b[0] = pos(j_re[0]);
-            next_a[1] = neg(b_xy[15:0]);
+            next_a[1] = pos(b_xy[15:0]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(j_im[0]);
             next_a[2] = pos(b_yy);
             next_b[2] = pos(j_re[1]);
           end
           default: begin
-            next_a[0] = neg(b_xy[31:16]);
+            next_a[0] = pos(b_xy[31:16]);
+            next_negate[0] = 1'b1;
             next_b[0] = pos(j_im[0]);
-            next_a[1] = neg(b_xy[15:0]);
+            next_a[1] = pos(b_xy[15:0]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(j_re[0]);
-            next_a[2] = neg(b_yy);
+            next_a[2] = pos(b_yy);
+            next_negate[2] = 1'b1;
             next_b[2] = pos(j_im[1]);
           end
         endcase
@@ -161,20 +159,26 @@ module cal_term_engine
         if (!imag) begin
           next_a[0] = pos(v_re[w0]);
           next_b[0] = pos(entry[{col, 2'b00}]);
-          next_a[1] = op.transpose ? neg(v_im[w0]) : pos(v_im[w0]);
+          next_a[1] = pos(v_im[w0]);
+          next_negate[1] = op.transpose;
           next_b[1] = pos(entry[{col, 2'b01}]);
           next_a[2] = pos(v_re[w1]);
           next_b[2] = pos(entry[{col, 2'b10}]);
-          next_a[3] = op.transpose ? neg(v_im[w1]) : pos(v_im[w1]);
+          next_a[3] = pos(v_im[w1]);
+          next_negate[3] = op.transpose;
           next_b[3] = pos(entry[{col, 2'b11}]);
         end else begin
-          next_a[0] = op.transpose ? neg(v_im[w0]) : pos(v_im[w0]);
+          next_a[0] = pos(v_im[w0]);
+          next_negate[0] = op.transpose;
           next_b[0] = pos(entry[{col, 2'b00}]);
-          next_a[1] = neg(v_re[w0]);
+          next_a[1] = pos(v_re[w0]);
+          next_negate[1] = 1'b1;
           next_b[1] = pos(entry[{col, 2'b01}]);
-          next_a[2] = op.transpose ? neg(v_im[w1]) : pos(v_im[w1]);
+          next_a[2] = pos(v_im[w1]);
+          next_negate[2] = op.transpose;
           next_b[2] = pos(entry[{col, 2'b10}]);
-          next_a[3] = neg(v_re[w1]);
+          next_a[3] = pos(v_re[w1]);
+          next_negate[3] = 1'b1;
           next_b[3] = pos(entry[{col, 2'b11}]);
         end
       end
@@ -201,11 +205,13 @@ module cal_term_engine
           default: begin
             next_a[0] = pos(entry[1]);
             next_b[0] = pos(entry[4]);
-            next_a[1] = neg(entry[0]);
+            next_a[1] = pos(entry[0]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(entry[5]);
             next_a[2] = pos(entry[3]);
             next_b[2] = pos(entry[6]);
-            next_a[3] = neg(entry[2]);
+            next_a[3] = pos(entry[2]);
+            next_negate[3] = 1'b1;
             next_b[3] = pos(entry[7]);
           end
         endcase
@@ -213,9 +219,11 @@ module cal_term_engine
       OP_DET: begin
         next_a[0] = pos(norm_a);
         next_b[0] = pos(norm_d);
-        next_a[1] = neg(norm_c_re);
+        next_a[1] = pos(norm_c_re);
+        next_negate[1] = 1'b1;
         next_b[1] = pos(norm_c_re);
-        next_a[2] = neg(norm_c_im);
+        next_a[2] = pos(norm_c_im);
+        next_negate[2] = 1'b1;
         next_b[2] = pos(norm_c_im);
       end
       OP_M: begin
@@ -223,21 +231,25 @@ module cal_term_engine
           2'b00: begin
             next_a[0] = pos(nn[{row, 2'b00}]);
             next_b[0] = pos(norm_d);
-            next_a[1] = neg(nn[{row, 2'b10}]);
+            next_a[1] = pos(nn[{row, 2'b10}]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(norm_c_re);
-            next_a[2] = neg(nn[{row, 2'b11}]);
+            next_a[2] = pos(nn[{row, 2'b11}]);
+            next_negate[2] = 1'b1;
             next_b[2] = pos(norm_c_im);
           end
           2'b01: begin
             next_a[0] = pos(nn[{row, 2'b01}]);
             next_b[0] = pos(norm_d);
-            next_a[1] = neg(nn[{row, 2'b11}]);
+            next_a[1] = pos(nn[{row, 2'b11}]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(norm_c_re);
             next_a[2] = pos(nn[{row, 2'b10}]);
             next_b[2] = pos(norm_c_im);
           end
           2'b10: begin
-            next_a[0] = neg(nn[{row, 2'b00}]);
+            next_a[0] = pos(nn[{row, 2'b00}]);
+            next_negate[0] = 1'b1;
             next_b[0] = pos(norm_c_re);
             next_a[1] = pos(nn[{row, 2'b01}]);
             next_b[1] = pos(norm_c_im);
@@ -245,9 +257,11 @@ module cal_term_engine
             next_b[2] = pos(norm_a);
           end
           default: begin
-            next_a[0] = neg(nn[{row, 2'b00}]);
+            next_a[0] = pos(nn[{row, 2'b00}]);
+            next_negate[0] = 1'b1;
             next_b[0] = pos(norm_c_im);
-            next_a[1] = neg(nn[{row, 2'b01}]);
+            next_a[1] = pos(nn[{row, 2'b01}]);
+            next_negate[1] = 1'b1;
             next_b[1] = pos(norm_c_re);
             next_a[2] = pos(nn[{row, 2'b11}]);
             next_b[2] = pos(norm_a);
@@ -255,22 +269,20 @@ module cal_term_engine
         endcase
       end
       OP_FINAL: begin
-        next_a[0] = {acc[ACC_WIDTH*lane_a + 16 +: 17]};
-        next_b[0] = unsigned17(recip_r);
-        next_a[1] = unsigned17(acc_bits(acc, {1'b0, lane_a}, 0));
+        next_a[1] = read_value[16 +: 17];
         next_b[1] = unsigned17(recip_r);
-        next_a[2] = {acc[ACC_WIDTH*lane_b + 16 +: 17]};
+        next_a[2] = unsigned17(read_value[15:0]);
         next_b[2] = unsigned17(recip_r);
-        next_a[3] = unsigned17(acc_bits(acc, {1'b0, lane_b}, 0));
-        next_b[3] = unsigned17(recip_r);
       end
       OP_JDET: begin
         if (!op.index[0]) begin
           next_a[0] = pos(entry[0]);
           next_b[0] = pos(entry[6]);
-          next_a[1] = neg(entry[1]);
+          next_a[1] = pos(entry[1]);
+          next_negate[1] = 1'b1;
           next_b[1] = pos(entry[7]);
-          next_a[2] = neg(entry[2]);
+          next_a[2] = pos(entry[2]);
+          next_negate[2] = 1'b1;
           next_b[2] = pos(entry[4]);
           next_a[3] = pos(entry[3]);
           next_b[3] = pos(entry[5]);
@@ -279,9 +291,11 @@ module cal_term_engine
           next_b[0] = pos(entry[7]);
           next_a[1] = pos(entry[1]);
           next_b[1] = pos(entry[6]);
-          next_a[2] = neg(entry[2]);
+          next_a[2] = pos(entry[2]);
+          next_negate[2] = 1'b1;
           next_b[2] = pos(entry[5]);
-          next_a[3] = neg(entry[3]);
+          next_a[3] = pos(entry[3]);
+          next_negate[3] = 1'b1;
           next_b[3] = pos(entry[4]);
         end
       end
@@ -310,21 +324,25 @@ module cal_term_engine
       OP_P: begin
         // index {row, col, imag, low}; adj(J) = [[j11, -j01], [-j10, j00]]
         if (!op.index[1]) begin
-          next_a[0] = adj_negate ? neg(entry[adj_entry]) : pos(entry[adj_entry]);
-          next_a[1] = adj_negate ? neg(entry[adj_entry + 3'd1]) : pos(entry[adj_entry + 3'd1]);
+          next_a[0] = pos(entry[adj_entry]);
+          next_negate[0] = adj_negate;
+          next_a[1] = pos(entry[adj_entry + 3'd1]);
+          next_negate[1] = adj_negate;
         end else begin
-          next_a[0] = adj_negate ? neg(entry[adj_entry + 3'd1]) : pos(entry[adj_entry + 3'd1]);
-          next_a[1] = adj_negate ? pos(entry[adj_entry]) : neg(entry[adj_entry]);
+          next_a[0] = pos(entry[adj_entry + 3'd1]);
+          next_negate[0] = adj_negate;
+          next_a[1] = pos(entry[adj_entry]);
+          next_negate[1] = !adj_negate;
         end
         next_b[0] = op.index[0] ? det_re_low : det_re_high;
         next_b[1] = op.index[0] ? det_im_low : det_im_high;
       end
       OP_WFINAL: begin
-        next_a[0] = {{9{acc[ACC_WIDTH*op.index[2:0] + 39]}}, acc[ACC_WIDTH*op.index[2:0] + 32 +: 8]};
+        next_a[0] = {{9{read_value[39]}}, read_value[32 +: 8]};
         next_b[0] = unsigned17(recip_r);
-        next_a[1] = unsigned17(acc_bits(acc, {1'b0, op.index[2:0]}, 16));
+        next_a[1] = unsigned17(read_value[31:16]);
         next_b[1] = unsigned17(recip_r);
-        next_a[2] = unsigned17(acc_bits(acc, {1'b0, op.index[2:0]}, 0));
+        next_a[2] = unsigned17(read_value[15:0]);
         next_b[2] = unsigned17(recip_r);
       end
       default: begin
@@ -334,10 +352,12 @@ module cal_term_engine
     // reciprocal steps use the upper multipliers
     case (op.nr)
       NR_MUL_D: begin
+        next_negate[3] = 1'b0;
         next_a[3] = unsigned17(recip_d);
         next_b[3] = unsigned17(recip_r);
       end
       NR_MUL_E: begin
+        next_negate[3:2] = 2'b00;
         next_a[2] = unsigned17(recip_r);
         next_b[2] = $signed(recip_error[32:16]);
         next_a[3] = unsigned17(recip_r);
@@ -348,21 +368,43 @@ module cal_term_engine
     endcase
   end
 
-  // operand and product registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int m = 0; m < 4; m++) begin
-        operand_a[m] <= '0;
-        operand_b[m] <= '0;
-        product[m] <= '0;
-      end
-    end else begin
-      for (int m = 0; m < 4; m++) begin
-        operand_a[m] <= next_a[m];
-        operand_b[m] <= next_b[m];
-        product[m] <= operand_a[m] * operand_b[m];
-      end
+  // radix-4 booth product, negated by flipping the sign of every digit; each partial
+  // product carries its sign as an inverted top bit, and the bias removes the 2^18 that
+  // this adds per row
+  function automatic logic signed [PRODUCT_WIDTH-1:0] booth(input logic signed [16:0] a,
+                                                            input logic signed [16:0] b,
+                                                            input logic negative);
+    logic [18:0]              digits;
+    logic [PRODUCT_WIDTH-1:0] total;
+    logic [17:0]              partial;
+    logic                     minus;
+    digits = {b[16], b, 1'b0};
+    total = '0;
+    for (int i = 0; i < 9; i++) begin
+      total = total - (PRODUCT_WIDTH'(1) << (18 + 2 * i));
     end
+    for (int i = 0; i < 9; i++) begin
+      case (digits[2*i +: 3])
+        3'b001, 3'b010, 3'b101, 3'b110: partial = {a[16], a};
+        3'b011, 3'b100: partial = {a, 1'b0};
+        default: partial = '0;
+      endcase
+      minus = (digits[2*i + 2] ^ negative) && digits[2*i +: 3] != 3'b000 && digits[2*i +: 3] != 3'b111;
+      partial = partial ^ {18{minus}};
+      total = total + (PRODUCT_WIDTH'({~partial[17], partial}) << (2 * i))
+              + (PRODUCT_WIDTH'(minus) << (2 * i));
+    end
+    booth = total;
+  endfunction
+
+  // operand and product registers
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      operand_a[m] <= next_a[m];
+      operand_b[m] <= next_b[m];
+      product[m] <= booth(operand_a[m], operand_b[m], operand_negate[m]);
+    end
+    operand_negate <= next_negate;
   end
 
   // term result, rounded from the sum stage
@@ -381,25 +423,25 @@ module cal_term_engine
     end
   end
 
-  // coherency words, Jones rows and entries
+  // coherency words and Jones rows
+  always_ff @(posedge clk) begin
+    if (v_load) begin
+      for (int w = 0; w < 4; w++) begin
+        vword[w] <= acc_rd_data[32*w +: 32];
+      end
+    end
+    if (jrow_load) begin
+      jrow <= jones_rdata;
+    end
+  end
+
+  // entries drive the Jones and weight ports, so they keep their reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int w = 0; w < 4; w++) begin
-        vword[w] <= '0;
-      end
-      jrow <= '0;
       for (int n = 0; n < 8; n++) begin
         entry[n] <= '0;
       end
     end else begin
-      if (v_load) begin
-        for (int w = 0; w < 4; w++) begin
-          vword[w] <= acc_rd_data[32*w +: 32];
-        end
-      end
-      if (jrow_load) begin
-        jrow <= jones_rdata;
-      end
       if (jones_load) begin
         for (int n = 0; n < 4; n++) begin
           entry[{jones_row, n[1:0]}] <= jones_rdata[63 - 16*n -: 16];
@@ -408,11 +450,8 @@ module cal_term_engine
       if (op_stage3.kind == OP_Z) begin
         entry[op_stage3.index[2:0]] <= z_value;
       end
-      if (entry_write[0]) begin
-        entry[entry_index] <= entry_data[15:0];
-      end
-      if (entry_write[1]) begin
-        entry[entry_index + 3'd1] <= entry_data[31:16];
+      if (entry_write) begin
+        entry[entry_index] <= entry_data;
       end
     end
   end
