@@ -13,16 +13,16 @@ FORCE:
 # cal_partition
 PART_DIR = build/cal_partition
 PART_RTL = rtl/cal_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
-PART_SDC = $(sort $(wildcard constraints/common/*.sdc constraints/cal_partition/*.sdc))
 PART_ORFS = $(PART_DIR)/orfs/results/ihp-sg13g2/cal_partition/base
-PART_FLOW = flow/scripts/kit.tcl $(PART_SDC)
+PART_FLOW = flow/scripts/kit.tcl constraints/common/derates.sdc \
+            $(addprefix constraints/cal_partition/,flow.sdc clock.sdc ports.sdc)
 
 define part_stage
 	@mkdir -p $(PART_DIR)/logs
 	RESULT_DIR=$(PART_DIR) $(OPENROAD_RUN) $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
 endef
 
-.PHONY: part-synth part-scan part-floorplan part-pdn part-place part-timing part-early
+.PHONY: part-synth part-scan part-floorplan part-pdn part-place part-timing part-image part-early
 
 part-synth: $(PART_DIR)/1_synth.odb
 $(PART_DIR)/stamps/synth: FORCE
@@ -57,4 +57,19 @@ $(PART_DIR)/stamps/place: $(PART_DIR)/4_pdn.odb FORCE
 	@$(STAMP) $@ $< flow/cal_partition/place.tcl $(PART_FLOW)
 $(PART_DIR)/5_3_place.odb: $(PART_DIR)/stamps/place
 	$(call part_stage,flow/cal_partition/place.tcl,5_place)
+
+# placed timing at both corners, the layout picture and the early sign-off of the placed partition
+part-timing: $(PART_DIR)/5_3_place.odb
+	@mkdir -p $(PART_DIR)/logs
+	RESULT_DIR=$(PART_DIR) REPORT_ODB=5_3_place.odb REPORT_SDC=constraints/cal_partition/flow.sdc \
+	  $(OPENROAD_RUN) flow/scripts/report_placed.tcl 2>&1 | tee $(PART_DIR)/logs/5_timing.log
+
+part-image: $(PART_DIR)/5_3_place.odb
+	RESULT_DIR=$(PART_DIR) IMAGE_ODB=5_3_place.odb $(OPENROAD_RUN) flow/scripts/layout_boxes.tcl
+	python3 scripts/layout_png.py $(PART_DIR)/reports/5_3_place_boxes.tsv $(PART_DIR)/reports/5_3_place.png \
+	  $(PART_DIR)/reports/5_3_place_density.png
+
+part-early: $(PART_DIR)/5_3_place.odb
+	signoff run signoff/cal_partition.toml --early $< --out build/signoff_early_part
+
 include flow/grysbok_cal/top.mk

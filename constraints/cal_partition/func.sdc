@@ -2,7 +2,7 @@ set clock_period 8.68
 set clock_high 4.34
 source constraints/cal_partition/clock.sdc
 
-# functional mode
+# functional mode: scan and clock-gate test enables held low
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 

@@ -4,7 +4,7 @@ set clock_period 43.40
 set clock_high 4.34
 source constraints/cal_partition/clock.sdc
 
-# scan shift
+# scan shift: test_mode and scan_en held high by the tester
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

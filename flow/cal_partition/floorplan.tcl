@@ -20,14 +20,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# outline at 1.6:1, cells and macros at 53% of the core
+# Outline at 1.6:1, with cells and macros at 53% of the core once placed. Placement repair, port
+# buffers and the tie cells of unreset flops added 15% to the scan netlist's cell area, so the core is
+# sized for that.
 set utilization 0.53
+set repair_growth 1.15
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {8 * $site_width}]
 set margin_y $row_height
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {($cell_area * $repair_growth + $macro_area) / $utilization}]
 set b [expr {2.0 * $margin_x + 2.0 * $aspect * $margin_y}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_area}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]

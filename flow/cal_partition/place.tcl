@@ -15,6 +15,28 @@ repair_design
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+
+# The first pass can string dozens of buffers along one path and then give up on it. Where it fails, the
+# members of such chains (a repair buffer whose only load is another) are removed and the paths are
+# repaired again without new buffers. remove_buffers without an argument would strip every buffer, so
+# it only runs on a list that is not empty.
+if {[sta::worst_slack_cmd max] < 0.0} {
+  set chains {}
+  foreach cell [get_cells -hierarchical -quiet *rebuffer*] {
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter {direction == output}]] \
+      -filter {direction == input}]
+    if {[llength $loads] == 1 && [string match *rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+      lappend chains $cell
+    }
+  }
+  puts "place: removing [llength $chains] chained repair buffers"
+  if {[llength $chains] > 0} {
+    remove_buffers $chains
+    repair_design
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp -skip_buffering
+  }
+}
+
 write_db $result_dir/5_2_repair.odb
 
 # legalisation
