@@ -75,11 +75,38 @@
   "bench": {
     "top": "grysbok_cal_tb",
     "files": [
+      "tb/tb_pkg.sv",
+      "tb/vector_source.sv",
+      "tb/beam_checker.sv",
+      "tb/weight_sink.sv",
+      "tb/ring_master.sv",
+      "tb/tap_master.sv",
       "tb/grysbok_cal_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/r1",
+      "tests/cases/r2",
+      "tests/cases/saturation",
+      "tests/cases/singular",
+      "tests/cases/zero_then_normal",
+      "tests/cases/channel_map"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_alone",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=bist",
+      "+test=saturation",
+      "+test=singular",
+      "+test=accumulators"
     ]
   },
   "spec": "doc/specification.rst",

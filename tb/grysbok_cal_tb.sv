@@ -85,22 +85,30 @@ module grysbok_cal_tb;
     tck_period = 50.0;
   end
 
+  // the resets fall after time 0, so that every asynchronous reset sees an edge
+  initial begin
+    #0.01;
+    rst_core_n = 0;
+    rst_ring_n = 0;
+    trst_n = 0;
+  end
+
   // clocks, with random phases
   initial begin
     clk_core = 0;
-    #(core_period * $urandom_range(1, 99) / 100.0);
+    #(0.5 + core_period * $urandom_range(1, 99) / 100.0);
     forever #(core_period / 2) clk_core = !clk_core;
   end
 
   initial begin
     clk_ring = 0;
-    #(ring_period * $urandom_range(1, 99) / 100.0);
+    #(0.5 + ring_period * $urandom_range(1, 99) / 100.0);
     forever #(ring_period / 2) clk_ring = !clk_ring;
   end
 
   initial begin
     tck = 0;
-    #(tck_period * $urandom_range(1, 99) / 100.0);
+    #(0.5 + tck_period * $urandom_range(1, 99) / 100.0);
     forever #(tck_period / 2) tck = !tck;
   end
 
@@ -332,9 +340,9 @@ module grysbok_cal_tb;
     u_weights.wait_drained(20000.0, where);
   endtask
 
-  task automatic note_inversion();
+  task automatic note_inversion(logic [3:0] solved = 4'b1111);
     logic [31:0] data;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 4; k++) if (solved[k]) begin
       u_ring.read_ok(partition_address(k, INV_CYCLES), data);
       check(data[31:8] == 0 && data[7:0] != 0, $sformatf("partition %0d INV_CYCLES %08h after a solve", k, data));
       if (int'(data[7:0]) > max_inversion)
@@ -375,12 +383,14 @@ module grysbok_cal_tb;
     logic [31:0] expected [4][1792];
     logic [31:0] data;
     int mismatches;
+    int words_read;
     for (int k = 0; k < 4; k++) begin
       load_case_acc(n, k, suffix);
       for (int i = 0; i < 1792; i++)
         expected[k][i] = case_acc[i];
     end
     mismatches = 0;
+    words_read = 0;
     for (int m = 0; m < 4; m++)
       for (int a = m % stride; a < 448; a += stride) begin
         begin
@@ -393,6 +403,7 @@ module grysbok_cal_tb;
           for (int k = 0; k < 4; k++)
             if (all || k == full_partition) begin
               u_ring.read_ok(partition_address(k, MEM_DATA_LO), data);
+              words_read++;
               if (data !== expected[k][448 * m + a]) begin
                 mismatches++;
                 if (mismatches <= 8)
@@ -403,6 +414,7 @@ module grysbok_cal_tb;
         end
       end
     check(mismatches == 0, $sformatf("%s: %0d accumulator words differ", where, mismatches));
+    $display("%s: %0d accumulator words read, %0d of them differ", where, words_read, mismatches);
   endtask
 
   // Jones words of one partition against the case, for subbands with a valid solution

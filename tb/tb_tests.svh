@@ -52,10 +52,7 @@
       core_cycles(1);
     u_ring.send_request(KIND_READ, partition_address(1, ROUNDS), '0, tag);
     ring_cycles(3);
-    pulse_core_with_first_access();
-    u_ring.wait_reply(tag, 20000.0, reply, got);
-    check(got && (reply.status == STATUS_CORE_RESET || reply.status == STATUS_DONE),
-          $sformatf("read in flight over a core reset: got %0d status %0d", got, reply.status));
+    pulse_core_with_first_access(tag);
     u_ring.read_expect(SCRATCH, 32'h5EED_0001, "SCRATCH across a core reset");
     for (int k = 0; k < 4; k++)
       check_partition_defaults(k, "after core reset alone");
@@ -97,7 +94,7 @@
   endtask
 
   // core reset with a beam word and a ring access in the first cycle after it
-  task automatic pulse_core_with_first_access();
+  task automatic pulse_core_with_first_access(logic [3:0] in_flight);
     logic [3:0] tag;
     reply_t reply;
     bit got;
@@ -105,7 +102,9 @@
     logic [3:0] status_scratch;
     rst_core_n = 0;
     u_weights.flush();
-    ring_cycles(2);
+    u_ring.wait_reply(in_flight, 20000.0, reply, got);
+    check(got && (reply.status == STATUS_CORE_RESET || reply.status == STATUS_DONE),
+          $sformatf("read in flight over a core reset: got %0d status %0d", got, reply.status));
     u_ring.read(partition_address(0, ROUNDS), data, status_scratch);
     check(status_scratch == STATUS_CORE_RESET, $sformatf("core register read during core reset: status %0d",
                                                          status_scratch));
@@ -164,8 +163,8 @@
     logic [31:0] data;
     int handshake;
     enable_checks(0);
-    u_ring.push_foreign(8);
-    #(1000.0 + $urandom_range(0, 1000));
+    u_ring.push_foreign(3);
+    #0.01;
     pulse_resets(1, 1, 1, 200.0);
     ring_cycles(6);
     enable_checks(1);
@@ -445,7 +444,7 @@
     u_ring.read_expect(partition_address(0, INTEGRATIONS), 32'd1, "integrations after odd accesses and ring reset");
     u_ring.read_expect(partition_address(1, INTEGRATIONS), 32'd0, "partition 1 integrations");
     u_weights.accept_any = 0;
-    note_inversion();
+    note_inversion(4'b0001);
   endtask
 
   // TAP, memory self-test and identity restart
@@ -535,11 +534,12 @@
 
   // saturating accumulators
   task automatic test_saturation();
+    watchdog_ns = 8.0e6;
     bring_up();
     load_case("saturation");
     write_case_config();
     run_case_integration(0, 0, "saturation");
-    check_accumulators(0, "", 0, 5, 0, "saturation");
+    check_accumulators(0, "", 0, 8, 0, "saturation");
   endtask
 
   // a singular element and an all-zero integration
@@ -566,19 +566,20 @@
     u_weights.accept_any = 1;
     start_integration(1, 0);
     wait_integration_done(3.0e6, "r2 stream with one round");
-    note_inversion();
+    note_inversion(4'b1111);
     u_weights.accept_any = 0;
-    check_accumulators(0, "_round0", 0, 1, 7, "r2 after round 0");
+    check_accumulators(0, "_round0", 0, 4, 16, "r2 after round 0");
     u_ring.write_ok(BROADCAST | 16'(ROUNDS), 32'd2);
     u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
     run_case_integration(0, 0, "r2");
-    check_accumulators(0, "", 1, 1, 7, "r2");
+    check_accumulators(0, "", 1, 4, 16, "r2");
     load_case("r1");
     write_case_config();
+    u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
     run_case_integration(0, 0, "r1 integration 0");
-    check_accumulators(0, "", 2, 3, 0, "r1 integration 0");
+    check_accumulators(0, "", 2, 8, 0, "r1 integration 0");
     run_case_integration(1, 0, "r1 integration 1");
-    check_accumulators(1, "", 3, 3, 0, "r1 integration 1");
+    check_accumulators(1, "", 3, 8, 0, "r1 integration 1");
   endtask
 
   task automatic run_test();

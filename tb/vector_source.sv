@@ -9,7 +9,7 @@ module vector_source (
 
   import tb_pkg::*;
 
-  localparam int MAX_LINES = 8192;
+  localparam int MAX_LINES = 16384;
 
   // a case stream line is {repeat[15:0], flags[3:0] (sof, valid), vector[511:0]}
   logic [531:0] lines [MAX_LINES];
