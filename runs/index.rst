@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run that reached a stage and decided something is in the table, newest
+last. Slack is at the slow corner with 5% derates and 0.26 ns setup
+uncertainty, hold at the fast corner. Before the clock tree is built, hold is
+read with ideal clocks and is not meaningful for sign-off. Area is standard
+cell area without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`partition_lanes`
+     - cal_partition
+     - synthesis, four lanes
+     - 44,742
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 526,531
+   * - :doc:`partition_repair_chains`
+     - cal_partition
+     - placement, four lanes
+     - 42,933
+     - -1.82, then -0.106
+     - -0.366
+     - -0.657
+     - 0 (global route)
+     - not run
+     - 526,531
+   * - :doc:`solver_area`
+     - cal_solver alone
+     - synthesis
+     - 35,922 to 22,492
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`partition_place`
+     - cal_partition
+     - placement, two lanes
+     - 35,957
+     - +0.228
+     - 0
+     - -0.678 (ideal clocks)
+     - not run
+     - not run
+     - 487,820
