@@ -10,8 +10,9 @@ the architecture after those fixes. A later change to the architecture is review
 in the same way and added here.
 
 Severity is serious where the fault breaks function, a budget or sign-off, and
-minor where it would have cost a late change. The status changes to passed when
-the covering test or run passes.
+minor where it would have cost a late change. The status is passed where the
+covering test or run has passed on the current design, and open where it has
+not run yet. The bench runs are those of ``tb/README.rst``.
 
 Ordinary operation
 ------------------
@@ -34,8 +35,8 @@ Ordinary operation
      - A 16-bit mask of written subbands, cleared when an integration starts
        and set after the last pair of each subband's first sample.
      - ``test=workload`` (accumulators against the model at ``R`` = 1 and 2),
-       ``test=word_by_word`` (SRAM words read after round 0)
-     - open
+       ``test=accumulators`` (SRAM words read after round 0)
+     - passed
    * - O2
      - With ``wt_ready`` registered at both ends of the partition weight port, a
        word stayed valid for a cycle after it was taken and was sent twice, or
@@ -45,7 +46,7 @@ Ordinary operation
        block's output stage with a skid buffer at the west pins. The depth rule
        was corrected later (P4).
      - ``test=backpressure``
-     - open
+     - passed
    * - O3
      - Dealing by lane puts band channels ``16s + k``, ``16s + 4 + k``,
        ``16s + 8 + k`` and ``16s + 12 + k`` into subband ``s`` of partition
@@ -54,8 +55,8 @@ Ordinary operation
      - None to the design, because the sampling needs one vector per cycle in
        each partition. The map is stated with the weight tag in
        ``interface.rst``.
-     - ``test=channel_map``
-     - open
+     - ``test=backpressure`` (channel map case, tags checked)
+     - passed
    * - O4
      - With ``det(J_5)`` below the floor, the weights ``W_0`` to ``W_4`` of
        the subband had already been sent.
@@ -63,7 +64,7 @@ Ordinary operation
      - All eight determinants are checked before the first weight of a subband
        is sent.
      - ``test=singular``
-     - open
+     - passed
    * - O5
      - MBIST_STATUS promised a first failing address that no partition port
        carried.
@@ -85,7 +86,7 @@ Ordinary operation
      - minor
      - The Jones SRAM in R0.
      - floorplan check script (orientation and pin side)
-     - open
+     - passed
 
 Budgets
 -------
@@ -143,7 +144,7 @@ Budgets
      - serious
      - As O7.
      - floorplan check script (orientation and pin side)
-     - open
+     - passed
 
 Limits, errors and mode changes
 -------------------------------
@@ -199,7 +200,7 @@ Limits, errors and mode changes
        synchronized value when it leaves reset, and the ring node refuses
        core-register packets while the core is in reset.
      - ``test=reset_alone``, ``test=reset_min``
-     - open
+     - passed
    * - L5
      - BIST started during traffic raised ``BIST_EN`` while the correlator held
        ``A_MEN``, which the macro datasheet forbids, and left all ``J`` at 0
@@ -212,13 +213,13 @@ Limits, errors and mode changes
        restart from identity with a fresh integration.
      - ``test=bist`` (request during an integration refused until idle, then
        traffic with the weights checked against the model)
-     - open
+     - passed
    * - L6
      - The first-round overwrite of O1, found again.
      - serious
      - As O1.
      - as O1
-     - open
+     - passed
 
 Review of the revised architecture
 ----------------------------------
@@ -240,8 +241,8 @@ Review of the revised architecture
      - serious
      - A failed subband clears its valid bit and restarts from identity
        (``numerics.rst``).
-     - ``test=zero_recovery``
-     - open
+     - ``test=singular`` (zero integration, then a normal one)
+     - passed
    * - P2
      - A ring reset alone can start a false register access in the core,
        because the core sees the request toggle fall.
@@ -249,16 +250,16 @@ Review of the revised architecture
      - The core side's flag of the ring reset is set asynchronously, the
        request toggle is ignored while it is set, and the record of the toggle
        is reloaded when it is released.
-     - ``test=ring_regs``, ``test=ring_hazards``
-     - open
+     - ``test=ring``, ``test=reset_min``
+     - passed
    * - P3
      - A core reset during a register access leaves the bridge waiting for an
        acknowledge that never comes, or reports success for an access that was
        not made.
      - serious
      - The ring side ends the outstanding access with status core in reset.
-     - ``test=ring_hazards``
-     - open
+     - ``test=ring``
+     - passed
    * - P4
      - Under back-pressure the weight merge queue overflows by at least one
        beat, because four beats can still arrive after the top lowers
@@ -267,14 +268,14 @@ Review of the revised architecture
      - ``wt_ready`` is high only while five entries of the queue are free, and
        an RTL assertion checks that the queue does not overflow.
      - ``test=backpressure``
-     - open
+     - passed
    * - P5
      - Without flow control, ring requests and replies collide at the node: a
        second request arrives while one is outstanding, or a reply meets a
        flit that must be forwarded.
      - serious
      - One outstanding request per node with busy replies, two reply slots,
-       forwarding fixed at four cycles, and replies only into gaps of four idle
-       input cycles.
-     - ``test=ring_hazards``
-     - open
+       forwarding fixed at four cycles, and replies only after an idle output
+       cycle and four input cycles with nothing to forward.
+     - ``test=ring``
+     - passed
