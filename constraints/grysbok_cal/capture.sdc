@@ -3,6 +3,7 @@ source constraints/grysbok_cal/clocks.sdc
 
 # scan capture: every flop on clk_core, resets bypassed to their pins
 set_case_analysis 1 [get_ports test_mode]
+# flops take their functional data in capture
 set_case_analysis 0 [get_ports scan_en]
 
 # the tester holds the reset pins inactive through capture

@@ -18,6 +18,7 @@ if {$mode eq "shift"} {
       -edges [dict get $gate_edges $group] [get_pins $pin]
   }
   set core_clock clk_shift_top
+  set core_period 43.40
 } else {
   # Outside shift every gate passes each clk_core edge. Combinational clocks on the gate outputs keep
   # the latency on the clock arc of the gate, not through the register that drives its enable.
@@ -26,15 +27,20 @@ if {$mode eq "shift"} {
       -divide_by 1 [get_pins $pin]
   }
   set core_clock clk_gate_top
+  set core_period 8.68
 }
 
 # The ring and TAP flops take the top group's clock through their muxes in test_mode.
 if {$mode in {shift capture}} {
   set ring_clock $core_clock
+  set ring_period $core_period
   set tap_clock $core_clock
+  set tap_period $core_period
 } else {
   set ring_clock clk_ring
+  set ring_period 40.0
   set tap_clock tck
+  set tap_period 50.0
 }
 
 set_clock_uncertainty -setup 0.26 [all_clocks]

@@ -31,12 +31,12 @@ block_outputs [get_ports {wt_valid wt_data[*] wt_tag[*]}] $core_outside 3.5
 block_inputs [get_ports wt_ready] $core_outside 3.5
 
 # ring
-set ring_latest [expr {0.45 * [get_property [get_clocks $ring_clock] period]}]
+set ring_latest [expr {0.45 * $ring_period}]
 block_inputs [get_ports {ring_in_data[*] ring_in_valid}] $ring_outside $ring_latest
 block_outputs [get_ports {ring_out_data[*] ring_out_valid}] $ring_outside $ring_latest
 
 # test access port
-set tap_latest [expr {0.45 * [get_property [get_clocks $tap_clock] period]}]
+set tap_latest [expr {0.45 * $tap_period}]
 block_inputs [get_ports {tms tdi}] $tap_outside $tap_latest
 if {$mode in {shift capture}} {
   # On the tester tdo is strobed half a test-clock period after the falling edge that launches it.

@@ -1,9 +1,8 @@
 set mode shift
 source constraints/grysbok_cal/clocks.sdc
 
-# scan shift
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+# scan shift through the five shift clock groups
+set_case_analysis 1 [get_ports {test_mode scan_en}]
 
 # the tester holds the reset pins inactive through shift
 set_case_analysis 1 [get_ports {rst_core_n rst_ring_n trst_n}]

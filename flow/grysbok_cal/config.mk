@@ -2,12 +2,10 @@ export PLATFORM = ihp-sg13g2
 export DESIGN_NAME = grysbok_cal
 export DESIGN_NICKNAME = grysbok_cal
 
-# sources; the partition is a hardened block, so its RTL is black-boxed by its Liberty view
-export VERILOG_FILES ?= rtl/cal_pkg.sv \
-                        $(sort $(wildcard rtl/common/*.sv)) \
-                        rtl/partition/cal_solver_pkg.sv \
-                        $(sort $(filter-out rtl/partition/cal_solver_pkg.sv,$(wildcard rtl/partition/*.sv))) \
-                        $(sort $(wildcard rtl/top/*.sv))
+# sources; the partition is a hardened block, defined here by its Liberty view alone
+export VERILOG_FILES = rtl/cal_pkg.sv \
+                       $(sort $(wildcard rtl/common/*.sv)) \
+                       $(sort $(wildcard rtl/top/*.sv))
 export SDC_FILE = constraints/grysbok_cal/flow.sdc
 
 # hardened partition

@@ -3,6 +3,12 @@ set result_dir $::env(RESULT_DIR)
 set corner $::env(VIEW_CORNER)
 set partition_odb $::env(PARTITION_ODB)
 
+# the kit's list has no typical corner, which sign-off reads for power
+dict set corner_libs typ [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach macro $sram_macros {
+  dict lappend corner_libs typ $sram_dir/lib/${macro}_typ_1p20V_25C.lib
+}
+
 # One corner a session: with two corners loaded the fast view takes the slow clock-to-output.
 define_corners $corner
 foreach lib [dict get $corner_libs $corner] {

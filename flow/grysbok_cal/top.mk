@@ -1,12 +1,11 @@
 # grysbok_cal
 TOP_DIR = build/grysbok_cal
-TOP_RTL = rtl/cal_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv)) \
-          $(sort $(wildcard rtl/top/*.sv))
+TOP_RTL = rtl/cal_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC = $(sort $(wildcard constraints/grysbok_cal/*.sdc))
 TOP_ORFS = $(TOP_DIR)/orfs/results/ihp-sg13g2/grysbok_cal/base
 TOP_FLOW = flow/scripts/kit.tcl flow/grysbok_cal/top.tcl $(TOP_SDC)
 TOP_VIEW_FILES = $(TOP_DIR)/views/cal_partition.lef $(TOP_DIR)/views/cal_partition_slow.lib \
-                 $(TOP_DIR)/views/cal_partition_fast.lib
+                 $(TOP_DIR)/views/cal_partition_fast.lib $(TOP_DIR)/views/cal_partition_typ.lib
 
 # The partition's views come from its most advanced database, the floorplan until it is placed.
 PART_VIEW_SOURCE ?= $(firstword $(wildcard $(PART_DIR)/6_final.odb $(PART_DIR)/5_3_place.odb) $(PART_DIR)/4_pdn.odb)
@@ -25,7 +24,7 @@ $(TOP_DIR)/stamps/views: FORCE
 	@$(STAMP) $@ $(PART_VIEW_SOURCE) flow/grysbok_cal/partition_views.tcl flow/scripts/kit.tcl
 $(TOP_VIEW_FILES) &: $(TOP_DIR)/stamps/views
 	@mkdir -p $(TOP_DIR)/logs
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  RESULT_DIR=$(TOP_DIR) VIEW_CORNER=$$corner PARTITION_ODB=$(PART_VIEW_SOURCE) \
 	    $(OPENROAD_RUN) flow/grysbok_cal/partition_views.tcl 2>&1 | tee $(TOP_DIR)/logs/views_$$corner.log; \
 	done
@@ -64,3 +63,9 @@ $(TOP_DIR)/stamps/groute: $(TOP_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/groute.tcl $(TOP_FLOW)
 $(TOP_DIR)/5_groute.odb: $(TOP_DIR)/stamps/groute
 	$(call top_stage,flow/grysbok_cal/groute.tcl,5_groute)
+
+# layout picture of the placed top
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/4_place.odb
+	@mkdir -p $(TOP_DIR)/reports
+	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads 1 -exit -python flow/grysbok_cal/picture.py $< $(TOP_DIR)/reports/layout.png

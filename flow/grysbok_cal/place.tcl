@@ -1,0 +1,57 @@
+source flow/grysbok_cal/top.tcl
+set result_dir $::env(RESULT_DIR)
+open_top_stage $result_dir/3_pdn.odb
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Global placement, wirelength-driven: its timing-driven repair stops with RSZ-2008 on this design.
+# The top's cells fill a fifth of the free rows, so density is set for the regions' boxes.
+global_placement -density 0.55 -pad_left 1 -pad_right 1
+write_db $result_dir/4_1_global.odb
+
+# electrical and setup repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+write_db $result_dir/4_2_repair.odb
+
+# The legaliser keeps cells of no group out of every region, so repair buffers and ties that landed in a
+# region join its group.
+set block [ord::get_db_block]
+set joined 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach group [$block getGroups] {
+    foreach box [[$group getRegion] getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+    if {[$inst getGroup] ne "NULL"} {
+      break
+    }
+  }
+}
+puts "place: $joined repair cells joined the region they lie in"
+
+# legalisation; repair buffers on the long trunk and spine nets may lie far from a free site
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+check_placement -verbose
+write_db $result_dir/4_place.odb
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
