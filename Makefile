@@ -58,6 +58,15 @@ $(PART_DIR)/stamps/place: $(PART_DIR)/4_pdn.odb FORCE
 $(PART_DIR)/5_3_place.odb: $(PART_DIR)/stamps/place
 	$(call part_stage,flow/cal_partition/place.tcl,5_place)
 
+.PHONY: part-groute
+part-groute: $(PART_DIR)/5_4_groute.odb
+$(PART_DIR)/stamps/groute: $(PART_DIR)/5_3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/groute.tcl scripts/congestion_png.py scripts/layout_png.py $(PART_FLOW)
+$(PART_DIR)/5_4_groute.odb: $(PART_DIR)/stamps/groute
+	$(call part_stage,flow/cal_partition/groute.tcl,5_4_groute)
+	python3 scripts/congestion_png.py $(PART_DIR)/reports/5_4_gcells.tsv $(PART_DIR)/reports/5_4_congestion.png \
+	  $(PART_DIR)/reports/5_4_density.png | tee $(PART_DIR)/reports/5_4_maps.txt
+
 # placed timing at both corners, the layout picture and the early sign-off of the placed partition
 part-timing: $(PART_DIR)/5_3_place.odb
 	@mkdir -p $(PART_DIR)/logs

@@ -60,3 +60,33 @@ cell area without the macros.
      - not run
      - not run
      - 487,820
+   * - :doc:`partition_groute`
+     - cal_partition
+     - global route
+     - 35,957
+     - -2.784
+     - -83.622
+     - -0.283
+     - 0
+     - not run
+     - 487,820
+   * - :doc:`top_place`
+     - grysbok_cal
+     - placement
+     - 25,254
+     - +0.04
+     - 0
+     - +0.05 (ideal clocks)
+     - not run
+     - not run
+     - 420,821
+   * - :doc:`top_groute`
+     - grysbok_cal
+     - global route, stopped
+     - 25,254
+     - n/a
+     - n/a
+     - n/a
+     - at least 31,911 gcells
+     - not run
+     - 420,821
