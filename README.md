@@ -12,7 +12,7 @@ IEEE 1149.1 TAP and memory BIST for all twenty SRAMs.
 
 ![placed partition](runs/images/cal_partition_place.png)
 
-Placed `cal_partition` (run `partition_place`): the Jones SRAM along the north
+Placed `cal_partition` (run `partition_place`, colours by unit, SRAMs grey): the Jones SRAM along the north
 edge, the four accumulator SRAMs at the east end of the south edge with the
 correlator in the channel between them, the solver north of them, and every
 port on the east edge.
@@ -32,7 +32,11 @@ pass. RTL freeze has not been declared.
 | Partition placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.228 ns, TNS 0 | `partition_place` |
 | Partition outline | 1.6:1 at 53% | 1.600 at 52.4% | `partition_place` |
 | Partition size | about 17,000 instances (estimate) | 35,957 placed | `partition_place` (open) |
-| Top placed setup, slow | WNS no worse than -0.43 ns | see runs/ | `top_place` |
+| Top placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.04 ns, TNS 0 | `top_place` |
+| Partition global route | no overflow | 0 on Metal2 to Metal5 | `partition_groute` |
+| Partition setup after global route, slow | closed | -2.784 ns before repair | `partition_groute` (open) |
+| Top global route | no overflow (review B1, B2) | did not converge, at least 31,911 gcells | `top_groute` (open) |
+| Top size | 19,000 cells (limit) | 18,395 synthesized, 25,254 placed with 4,378 ties | `top_place` |
 | Setup and hold in all four modes | closed | not run | |
 | Static IR drop | 2% at 1.25x peak power | not run | |
 | Hold buffers | under 10% partition, 8% top | not run | |
@@ -89,3 +93,5 @@ listed in `signoff/pending`, the testbench's in `tb/pending`.
   not been done.
 - The partition's port hold at the SRAM write pins needs hold buffers after
   the clock tree.
+- The top's first global route overflows (review findings B1 and B2 open), and
+  the partition misses setup by 2.78 ns at global route before repair.
