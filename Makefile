@@ -81,4 +81,9 @@ part-image: $(PART_DIR)/5_3_place.odb
 part-early: $(PART_DIR)/5_3_place.odb
 	signoff run signoff/cal_partition.toml --early $< --out build/signoff_early_part
 
+# checks of every landing
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
 include flow/grysbok_cal/top.mk
