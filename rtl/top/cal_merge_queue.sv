@@ -65,7 +65,11 @@ module cal_merge_queue #(
   // storage, first beat in the top 32 bits
   always_ff @(posedge clk) begin
     if (write) begin
-      slot_data[write_slot][127 - 32 * beat_index -: 32] <= in_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (beat_index == 2'(3 - lane)) begin
+          slot_data[write_slot][32 * lane +: 32] <= in_data;
+        end
+      end
       slot_tag[write_slot] <= in_tag;
     end
   end
