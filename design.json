@@ -106,7 +106,8 @@
       "+test=bist",
       "+test=saturation",
       "+test=singular",
-      "+test=accumulators"
+      "+test=accumulators",
+      "+test=test_clocks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,16 +67,20 @@ module ring_master (
       reply_flits[i] = '0;
     ring_in_data = '0;
     ring_in_valid = 0;
+    held_by_test = 0;
   end
 
   function automatic logic [15:0] header(logic [1:0] kind, logic [5:0] node, logic [3:0] tag, logic [3:0] status);
     return {kind, node, tag, status};
   endfunction
 
-  // drive
+  // drive; a test may take the input over with held_by_test
+  bit held_by_test;
+
   always @(posedge clk) begin
     #2;
-    if (transmit.size() > 0) begin
+    if (held_by_test) begin
+    end else if (transmit.size() > 0) begin
       logic [16:0] flit;
       flit = transmit.pop_front();
       if (flit[16] && !ring_in_valid)

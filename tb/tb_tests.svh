@@ -582,6 +582,77 @@
     check_accumulators(1, "", 3, 8, 0, "r1 integration 1");
   endtask
 
+  // In test mode the ring node runs on the top's shift clock. Flits of another node carry a cycle count, so
+  // the forwarded stream shows how often that clock pulsed: every cycle in capture, one in five while
+  // shifting, and each burst must start at the same phase of the five-cycle round.
+  task automatic forward_steps(int cycles, output int first_change, output int steps[$]);
+    logic [15:0] last;
+    int changes;
+    first_change = -1;
+    changes = 0;
+    steps.delete();
+    @(negedge clk_core);
+    last = ring_out_data;
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      u_ring.ring_in_valid = 1;
+      u_ring.ring_in_data = {2'b10, 6'h3F, 8'(cycle)};
+      @(posedge clk_core);
+      #1;
+      if (ring_out_data !== last) begin
+        changes++;
+        if (first_change < 0)
+          first_change = cycle;
+        // the first five changes empty the four-flit delay line and cross the restart of the count
+        if (changes > 5)
+          steps.push_back(int'(ring_out_data[7:0] - last[7:0]) & 255);
+        last = ring_out_data;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  task automatic test_test_clocks();
+    int first_capture;
+    int first_burst;
+    int second_burst;
+    int steps[$];
+    bring_up();
+    enable_checks(0);
+    u_ring.held_by_test = 1;
+    u_ring.ring_in_valid = 0;
+    test_mode = 1;
+    scan_en = 0;
+    core_cycles(40);
+
+    forward_steps(40, first_capture, steps);
+    check(first_capture > 0 && steps.size() > 25, $sformatf("capture: ring node forwarded %0d flits", steps.size()));
+    foreach (steps[i])
+      check(steps[i] == 1, $sformatf("capture: forwarded count steps by %0d, not every cycle", steps[i]));
+
+    @(posedge clk_core);
+    scan_en = 1;
+    forward_steps(60, first_burst, steps);
+    check(first_burst >= 1 && first_burst <= 5, $sformatf("shift: first top pulse in cycle %0d of the burst", first_burst));
+    check(steps.size() >= 5, $sformatf("shift: %0d top pulses in 60 cycles", steps.size()));
+    foreach (steps[i])
+      check(steps[i] == 5, $sformatf("shift: forwarded count steps by %0d, not once in five cycles", steps[i]));
+
+    // two capture pulses between bursts must not move the phase
+    scan_en = 0;
+    core_cycles(2);
+    scan_en = 1;
+    forward_steps(60, second_burst, steps);
+    check(second_burst == first_burst, $sformatf("shift: second burst pulses top in cycle %0d, first in %0d",
+                                                 second_burst, first_burst));
+    foreach (steps[i])
+      check(steps[i] == 5, $sformatf("shift: forwarded count steps by %0d after a capture", steps[i]));
+
+    scan_en = 0;
+    test_mode = 0;
+    u_ring.held_by_test = 0;
+    u_ring.ring_in_valid = 0;
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": test_workload();
@@ -593,6 +664,7 @@
       "saturation": test_saturation();
       "singular": test_singular();
       "accumulators": test_accumulators();
+      "test_clocks": test_test_clocks();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
