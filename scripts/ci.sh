@@ -25,7 +25,7 @@ step() {
 # sign-off verdicts: OPEN and PARTIAL exit 0, FAIL and ERROR do not
 step lock signoff lock
 step units bash tests/run_units.sh
-step bench signoff run signoff/grysbok_cal.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
+step bench signoff run signoff/grysbok_cal.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_bench
 step partition-place make part-place
 step partition-early signoff run signoff/cal_partition.toml --early build/cal_partition/5_3_place.odb --out build/ci/early_partition
 step top-synth make top-synth
