@@ -84,9 +84,19 @@ cell area without the macros.
      - grysbok_cal
      - global route, stopped
      - 25,254
+     - +0.134 (5 iterations)
      - n/a
      - n/a
-     - n/a
-     - at least 31,911 gcells
+     - 56,482 gcells
+     - not run
+     - 420,821
+   * - :doc:`top_groute` (second run)
+     - grysbok_cal
+     - global route, stopped
+     - 25,254
+     - -3.708 (20 iterations)
+     - -316.6
+     - +0.054
+     - 11,825 (5 it.), 101,922 (20 it.)
      - not run
      - 420,821

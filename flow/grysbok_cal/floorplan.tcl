@@ -27,8 +27,11 @@ set trunk_width [expr {$die_width - 2 * $partition_width}]
 set spine_height [expr {$die_height - 2 * $partition_height - 2 * $port_row}]
 puts [format "floorplan: partition %.2f x %.2f um, die %.2f x %.2f um, trunks %.2f um, spine %.2f um" \
   $partition_width $partition_height $die_width $die_height $trunk_width $spine_height]
+
+# The core stops one row short of the north and south edges. A rail on the die edge would put half its width,
+# and the stacked vias up to its TopMetal1 strap, outside the die.
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height]
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 
 # routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

@@ -1,22 +1,178 @@
 source flow/grysbok_cal/top.tcl
 set result_dir $::env(RESULT_DIR)
+set report_dir $result_dir/reports
+file mkdir $report_dir
 open_top_stage $result_dir/4_place.odb
-file mkdir $result_dir/reports
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
 
-# Signals route on Metal2 to TopMetal1. The partitions' abstracts obstruct every one of these layers, so top
-# nets stay in the trunks and the spine.
+# Signals route on Metal2 to TopMetal1. The partitions' abstracts obstruct every one of these layers, so the
+# router has no track over a partition and top nets stay in the trunks, the spine and the port rows.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-global_route -congestion_report_file $result_dir/reports/congestion.rpt -verbose
+# The adjustments hold only where the top has tracks: in the trunks, the spine and the port rows. A spine of
+# 251 um has 597 tracks on each of Metal3 and Metal5 for the 396 wires of the beam bus and the merged weights,
+# so with 0.3 and 0.15 these take 43% of the tracks left. A trunk of 220 um has 459 tracks on each of Metal2 and
+# Metal4 and about 70 on TopMetal1 between the straps. Beside each partition's port field about 740 nets
+# cross it, the 515 vector wires and the ports' weight, register and BIST wires, so Metal2, Metal4 and
+# TopMetal1 keep no more than 0.2, 0.1 and 0.1.
+set adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.1}
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GRT writes its list of overflowing gcells only when there are some, so an old one is removed first.
+set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 50}]
+file delete -force $report_dir/5_groute_overflow_gcells.rpt
+global_route -congestion_iterations $iterations -congestion_report_file $report_dir/5_groute_overflow_gcells.rpt \
+  -allow_congestion -verbose
 write_db $result_dir/5_groute.odb
+
+# gcell table for the congestion and density maps
+# Capacity is every track of a gcell less the adjustment's reserve, and usage counts that reserve as used,
+# so both are given net of it and a gcell overflows above 1.
+set routing_layers [dict keys $adjustments]
+set gcells [$block getGCellGrid]
+set die [$block getDieArea]
+set grid_x [concat [$gcells getGridX] [$die xMax]]
+set grid_y [concat [$gcells getGridY] [$die yMax]]
+set columns [expr {[llength $grid_x] - 1}]
+set gcell_rows [expr {[llength $grid_y] - 1}]
+
+proc gcell_span {low high grid} {
+  set first [expr {max(0, [lsearch -sorted -integer -bisect $grid $low])}]
+  set last [expr {min([llength $grid] - 2, [lsearch -sorted -integer -bisect $grid [expr {$high - 1}]])}]
+  return [list $first $last]
+}
+
+proc add_overlap {table_name box grid_x grid_y} {
+  upvar $table_name table
+  lassign $box x0 y0 x1 y1
+  lassign [gcell_span $x0 $x1 $grid_x] i0 i1
+  lassign [gcell_span $y0 $y1 $grid_y] j0 j1
+  for {set i $i0} {$i <= $i1} {incr i} {
+    set width [expr {min($x1, [lindex $grid_x [expr {$i + 1}]]) - max($x0, [lindex $grid_x $i])}]
+    for {set j $j0} {$j <= $j1} {incr j} {
+      set height [expr {min($y1, [lindex $grid_y [expr {$j + 1}]]) - max($y0, [lindex $grid_y $j])}]
+      if {$width > 0 && $height > 0} {
+        if {![info exists table($i,$j)]} {
+          set table($i,$j) 0.0
+        }
+        set table($i,$j) [expr {$table($i,$j) + double($width) * $height}]
+      }
+    }
+  }
+}
+
+array set row_area {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  add_overlap row_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $grid_x $grid_y
+}
+array set cell_area {}
+array set macro_area {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    add_overlap macro_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $grid_x $grid_y
+  } elseif {![[$inst getMaster] isFiller]} {
+    add_overlap cell_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $grid_x $grid_y
+  }
+}
+
+# Overflow is also counted by area: over a partition, in the trunks, in the spine and in the port rows.
+set trunk_x0 [[[$block findInst u_part0] getBBox] xMax]
+set trunk_x1 [[[$block findInst u_part1] getBBox] xMin]
+set spine_y0 [[[$block findInst u_part2] getBBox] yMax]
+set spine_y1 [[[$block findInst u_part0] getBBox] yMin]
+set port_y0 [[[$block findInst u_part2] getBBox] yMin]
+set port_y1 [[[$block findInst u_part0] getBBox] yMax]
+proc gcell_area_name {x y} {
+  upvar trunk_x0 trunk_x0 trunk_x1 trunk_x1 spine_y0 spine_y0 spine_y1 spine_y1 port_y0 port_y0 port_y1 port_y1
+  if {$y < $port_y0 || $y >= $port_y1} {
+    return ports
+  } elseif {$y >= $spine_y0 && $y < $spine_y1} {
+    return spine
+  } elseif {$x >= $trunk_x0 && $x < $trunk_x1} {
+    return trunks
+  }
+  return partitions
+}
+
+set table [open $report_dir/5_groute_gcells.tsv w]
+puts $table [join [concat {x0 y0 x1 y1 row_area cell_area macro_area} \
+  [lmap layer $routing_layers {string cat "${layer}_capacity\t${layer}_usage"}]] "\t"]
+set area_unit [expr {double($dbu) * $dbu}]
+set area_names {partitions trunks spine ports}
+foreach layer $routing_layers {
+  set overflow($layer) 0
+  set worst($layer) 0
+  set capacity_sum($layer) 0
+  set usage_sum($layer) 0
+  foreach name $area_names {
+    set area_overflow($layer,$name) 0
+  }
+}
+for {set i 0} {$i < $columns} {incr i} {
+  set cx [expr {([lindex $grid_x $i] + [lindex $grid_x [expr {$i + 1}]]) / 2}]
+  for {set j 0} {$j < $gcell_rows} {incr j} {
+    set cy [expr {([lindex $grid_y $j] + [lindex $grid_y [expr {$j + 1}]]) / 2}]
+    set area_name [gcell_area_name $cx $cy]
+    set line [list \
+      [expr {[lindex $grid_x $i] / double($dbu)}] [expr {[lindex $grid_y $j] / double($dbu)}] \
+      [expr {[lindex $grid_x [expr {$i + 1}]] / double($dbu)}] [expr {[lindex $grid_y [expr {$j + 1}]] / double($dbu)}]]
+    foreach name {row_area cell_area macro_area} {
+      set area [expr {[info exists ${name}($i,$j)] ? [set ${name}($i,$j)] / $area_unit : 0.0}]
+      lappend line [format %.2f $area]
+    }
+    foreach layer $routing_layers {
+      set tech_layer [$tech findLayer $layer]
+      set tracks [expr {int([$gcells getCapacity $tech_layer $i $j])}]
+      set capacity [expr {int(floor($tracks * (1.0 - [dict get $adjustments $layer]) + 1e-6))}]
+      set used [expr {max(0, int([$gcells getUsage $tech_layer $i $j]) - ($tracks - $capacity))}]
+      lappend line $capacity $used
+      incr capacity_sum($layer) $capacity
+      incr usage_sum($layer) $used
+      if {$used > $capacity} {
+        incr overflow($layer) [expr {$used - $capacity}]
+        incr area_overflow($layer,$area_name) [expr {$used - $capacity}]
+        set worst($layer) [expr {max($worst($layer), $used - $capacity)}]
+      }
+    }
+    puts $table [join $line "\t"]
+  }
+}
+close $table
+
+# overflow by layer and area
+set summary [open $report_dir/5_groute_overflow.rpt w]
+puts $summary [format "%-10s %10s %10s %10s %8s %10s %8s %8s %8s" layer capacity usage overflow max \
+  partitions trunks spine ports]
+set total_overflow 0
+foreach layer $routing_layers {
+  puts $summary [format "%-10s %10d %10d %10d %8d %10d %8d %8d %8d" $layer $capacity_sum($layer) \
+    $usage_sum($layer) $overflow($layer) $worst($layer) {*}[lmap name $area_names {set area_overflow($layer,$name)}]]
+  incr total_overflow $overflow($layer)
+}
+puts $summary "total overflow $total_overflow"
+close $summary
+puts [exec cat $report_dir/5_groute_overflow.rpt]
 
 # timing on global-route parasitics; setup binds at the slow corner and hold at the fast one
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-  > $result_dir/reports/5_groute_setup.rpt
+set timing [open $report_dir/5_groute_timing.rpt w]
+puts $timing [format "setup slow  wns %.3f  tns %.3f" \
+  [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max]]
+puts $timing [format "hold fast   wns %.3f  tns %.3f" \
+  [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min]]
+close $timing
+puts [exec cat $report_dir/5_groute_timing.rpt]
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  >> $report_dir/5_groute_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $report_dir/5_groute_timing.rpt
+
+if {$total_overflow > 0} {
+  error "groute: $total_overflow gcell overflows remain"
+}

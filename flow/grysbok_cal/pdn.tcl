@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch 40.0 -offset 10.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 120.0 -offset 20.0 -extend_to_boundary
+# pdngen counts offsets from the core, which starts a row above the die
+set core_y0 [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+add_pdn_stripe -grid top -layer TopMetal2 -width 10.0 -spacing 10.0 -pitch 120.0 -offset [expr {20.0 - $core_y0}] \
+  -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
@@ -275,5 +278,21 @@ close $tap_file
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# supply shapes outside the die
+set outside 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] \
+          || [$box yMax] > [$die yMax]} {
+        incr outside
+      }
+    }
+  }
+}
+if {$outside > 0} {
+  error "pdn: $outside supply shapes reach outside the die"
+}
 
 write_db $result_dir/3_pdn.odb

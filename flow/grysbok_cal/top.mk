@@ -60,9 +60,15 @@ $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 
 top-groute: $(TOP_DIR)/5_groute.odb
 $(TOP_DIR)/stamps/groute: $(TOP_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/grysbok_cal/groute.tcl $(TOP_FLOW)
+	@$(STAMP) $@ $< flow/grysbok_cal/groute.tcl scripts/congestion_png.py scripts/layout_png.py $(TOP_FLOW)
+# the congestion maps are drawn before an overflow fails the stage
 $(TOP_DIR)/5_groute.odb: $(TOP_DIR)/stamps/groute
-	$(call top_stage,flow/grysbok_cal/groute.tcl,5_groute)
+	@mkdir -p $(TOP_DIR)/logs
+	RESULT_DIR=$(TOP_DIR) $(OPENROAD_RUN) flow/grysbok_cal/groute.tcl 2>&1 | tee $(TOP_DIR)/logs/5_groute.log \
+	  || status=$$?; \
+	python3 scripts/congestion_png.py $(TOP_DIR)/reports/5_groute_gcells.tsv $(TOP_DIR)/reports/5_groute_congestion.png \
+	  $(TOP_DIR)/reports/5_groute_density.png | tee $(TOP_DIR)/reports/5_groute_maps.txt; \
+	exit $${status:-0}
 
 # layout picture of the placed top
 .PHONY: top-picture
