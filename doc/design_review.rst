@@ -280,3 +280,14 @@ Review of the revised architecture
        cycle and four input cycles with nothing to forward.
      - ``test=ring``
      - passed
+   * - P6
+     - Found by the first global routes of the top. About 742 nets cross the
+       north trunk between the vector pins and the partitions' port fields
+       (all 515 vector wires and about 227 weight, register and BIST wires),
+       and about 686 cross the south trunk, against about 896 vertical tracks
+       in 220 um. The trunk was sized for the 258 wires of lanes 2 and 3.
+     - serious
+     - None yet. Wider trunks (260 to 280 um), port fields whose wires leave
+       below the vector pins, or lanes 2 and 3 brought in from the spine.
+     - top global route with no overflow
+     - open
