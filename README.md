@@ -35,14 +35,16 @@ pass. RTL freeze has not been declared.
 | Top placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.04 ns, TNS 0 | `top_place` |
 | Partition global route | no overflow | 0 on Metal2 to Metal5 | `partition_groute` |
 | Partition setup after global route, slow | closed | -2.784 ns before repair | `partition_groute` (open) |
-| Top global route | no overflow (review B1, B2) | did not converge, at least 31,911 gcells | `top_groute` (open) |
+| Top global route | no overflow (review B1, B2) | did not converge: 11,825 gcells after 5 iterations, trunks short of tracks | `top_groute` (open) |
+| Block testbench | every run passes, under 40 s | 10 of 10 runs, about 20 s | `signoff run --only bench` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `signoff run --only mutants` |
 | Top size | 19,000 cells (limit) | 18,395 synthesized, 25,254 placed with 4,378 ties | `top_place` |
 | Setup and hold in all four modes | closed | not run | |
 | Static IR drop | 2% at 1.25x peak power | not run | |
 | Hold buffers | under 10% partition, 8% top | not run | |
 
-Figures come from commit `HEAD` of this README's last change; each run record
-in `runs/` names its own stage and reports.
+The figures come from the runs in `runs/index.rst`, on the RTL and scripts of
+commit `cadb3c9`. Each run record names its stage and quotes its reports.
 
 ## Tools
 
@@ -77,7 +79,8 @@ off.
 `make ci` runs `signoff lock`, the unit benches, `signoff run --only
 lock,design,bench,mutants` on the block, the partition flow through placement,
 `signoff run --early` on the placed partition and on the synthesized top, and
-the floorplan check, and ends with a line `ci: N passed, N failed`.
+the floorplan check, and ends with a line `ci: N passed, N failed`. On a clean
+checkout it takes about 14 minutes, half of it in the mutant check.
 
 Build results go to `build/`, which may be a link to a cache folder. Stages
 rerun when the content of their inputs changes.
@@ -93,5 +96,7 @@ listed in `signoff/pending`, the testbench's in `tb/pending`.
   not been done.
 - The partition's port hold at the SRAM write pins needs hold buffers after
   the clock tree.
-- The top's first global route overflows (review findings B1 and B2 open), and
-  the partition misses setup by 2.78 ns at global route before repair.
+- The top's global route overflows in the trunks (review findings B1, B2 and
+  P6 open), and the partition misses setup by 2.78 ns at global route before
+  repair.
+- Ten mutants survive (listed in `tb/README.rst`); both mutant bars are met.
