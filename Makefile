@@ -78,6 +78,12 @@ part-image: $(PART_DIR)/5_3_place.odb
 	python3 scripts/layout_png.py $(PART_DIR)/reports/5_3_place_boxes.tsv $(PART_DIR)/reports/5_3_place.png \
 	  $(PART_DIR)/reports/5_3_place_density.png
 
+# constraints on the placed partition: no unconstrained endpoint but unstitched scan inputs, no unmatched name
+part-check: $(PART_DIR)/5_3_place.odb
+	@mkdir -p $(PART_DIR)/logs
+	RESULT_DIR=$(PART_DIR) $(OPENROAD_RUN) flow/cal_partition/check.tcl 2>&1 | tee $(PART_DIR)/logs/5_check.log
+	python3 scripts/check_constraints_log.py $(PART_DIR)/logs/5_check.log
+
 part-early: $(PART_DIR)/5_3_place.odb
 	signoff run signoff/cal_partition.toml --early $< --out build/signoff_early_part
 

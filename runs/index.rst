@@ -70,6 +70,16 @@ cell area without the macros.
      - 0
      - not run
      - 487,820
+   * - :doc:`partition_groute` (repaired)
+     - cal_partition
+     - global route and repair
+     - 36,013
+     - +0.052
+     - 0
+     - -0.283 (ideal clocks)
+     - 0
+     - not run
+     - n/a
    * - :doc:`top_place`
      - grysbok_cal
      - placement

@@ -38,9 +38,28 @@ about 1.2 mm round the east end of the row, because the 40 um gap between the
 SRAM columns is full on Metal4. 250 endpoints in ``u_solver/u_normal_acc``
 miss by up to 0.556 ns for the same reason of unrepaired wire load.
 
-Next step: electrical and timing repair on global-route parasitics, and the
-port-B gating for debug reads kept beside the macros instead of in the
-register block.
+Repair after global route
+-------------------------
+
+The stage now repairs on global-route parasitics: ``repair_design``,
+``repair_timing -setup`` with a 0.05 ns margin, and a second
+``repair_design`` after the incremental reroute, which had sent four nets of
+the ``B_ADDR`` gating round the SRAM row. Each pass legalizes and reroutes
+incrementally, and the stage still fails on any overflow.
+
+================================ ================= =================
+Figure                           Before repair     After repair
+================================ ================= =================
+setup WNS / TNS, slow            -2.784 / -83.6 ns +0.052 / 0 ns
+hold WNS, fast, ideal clocks     -0.283 ns         -0.283 ns
+slew / capacitance misses        102 / 10          1 / 0
+read_issue worst slack           -0.575 ns         +1.572 ns
+cells                            35,957            36,013
+overflow                         0                 0
+================================ ================= =================
+
+The one slew miss left is ``A_ADDR[5]`` of one accumulator SRAM, exactly at
+its 0.6 ns limit. Hold is not repaired before the clock tree.
 
 .. image:: images/cal_partition_groute_congestion.png
 

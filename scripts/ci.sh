@@ -27,6 +27,8 @@ step lock signoff lock
 step units bash tests/run_units.sh
 step bench signoff run signoff/grysbok_cal.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_bench
 step partition-place make part-place
+step partition-constraints make part-check
+step constraints-bad-input bash -c '! python3 scripts/check_constraints_log.py tests/cases/constraints/bad_check.log'
 step partition-early signoff run signoff/cal_partition.toml --early build/cal_partition/5_3_place.odb --out build/ci/early_partition
 step top-synth make top-synth
 step top-early signoff run signoff/grysbok_cal.toml --early build/grysbok_cal/1_synth.v --out build/ci/early_top

@@ -26,6 +26,32 @@ dict for {layer adjustment} $adjustments {
 # GRT writes its list of overflowing gcells only when there are some, so an old one is removed first.
 file delete -force $report_dir/5_4_overflow_gcells.rpt
 global_route -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion -verbose
+
+# electrical and setup repair on global-route parasitics
+# The dont-use list is not kept in the database, so it is set again as in placement.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set placed_cells [llength [$block getInsts]]
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+
+# The incremental route sends a few nets that the first pass left alone round the SRAM row, so the
+# electrical repair runs once more on the final routes.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+check_placement -verbose
+puts "groute: [llength [$block getInsts]] cells after repair, $placed_cells before"
 write_db $result_dir/5_4_groute.odb
 
 # gcell table for the congestion and density maps

@@ -34,7 +34,7 @@ pass. RTL freeze has not been declared.
 | Partition size | about 17,000 instances (estimate) | 35,957 placed | `partition_place` (open) |
 | Top placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.04 ns, TNS 0 | `top_place` |
 | Partition global route | no overflow | 0 on Metal2 to Metal5 | `partition_groute` |
-| Partition setup after global route, slow | closed | -2.784 ns before repair | `partition_groute` (open) |
+| Partition setup after global route, slow | closed | +0.052 ns, TNS 0, after repair (-2.784 ns before) | `partition_groute` |
 | Top global route | no overflow (review B1, B2) | did not converge: 11,825 gcells after 5 iterations, trunks short of tracks | `top_groute` (open) |
 | Block testbench | every run passes, under 40 s | 10 of 10 runs, about 20 s | `signoff run --only bench` |
 | Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `signoff run --only mutants` |
@@ -97,6 +97,8 @@ listed in `signoff/pending`, the testbench's in `tb/pending`.
 - The partition's port hold at the SRAM write pins needs hold buffers after
   the clock tree.
 - The top's global route overflows in the trunks (review findings B1, B2 and
-  P6 open), and the partition misses setup by 2.78 ns at global route before
-  repair.
+  P6 open).
+- Scan inputs (SCD, SCE) of the partition's flops stay unconstrained until the
+  chains are stitched; the constraint check of `make part-check` excludes them
+  by name and fails on any other unconstrained endpoint.
 - Ten mutants survive (listed in `tb/README.rst`); both mutant bars are met.
