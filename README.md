@@ -44,7 +44,7 @@ pass. RTL freeze has not been declared.
 | Hold buffers | under 10% partition, 8% top | not run | |
 
 The figures come from the runs in `runs/index.rst`, on the RTL and scripts of
-commit `cadb3c9`. Each run record names its stage and quotes its reports.
+commit `f01b189`. Each run record names its stage and quotes its reports.
 
 ## Tools
 
