@@ -17,9 +17,11 @@ PART_ORFS = $(PART_DIR)/orfs/results/ihp-sg13g2/cal_partition/base
 PART_FLOW = flow/scripts/kit.tcl constraints/common/derates.sdc \
             $(addprefix constraints/cal_partition/,flow.sdc clock.sdc ports.sdc)
 
+# The partition's stages run at a fixed thread count, because results depend on it.
+PART_THREADS = 8
 define part_stage
 	@mkdir -p $(PART_DIR)/logs
-	RESULT_DIR=$(PART_DIR) $(OPENROAD_RUN) $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
+	RESULT_DIR=$(PART_DIR) openroad -no_init -threads $(PART_THREADS) -exit $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
 endef
 
 .PHONY: part-synth part-scan part-floorplan part-pdn part-place part-timing part-image part-early
@@ -54,18 +56,45 @@ $(PART_DIR)/4_pdn.odb: $(PART_DIR)/stamps/pdn
 
 part-place: $(PART_DIR)/5_3_place.odb
 $(PART_DIR)/stamps/place: $(PART_DIR)/4_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/cal_partition/place.tcl $(PART_FLOW)
+	@$(STAMP) $@ $< flow/cal_partition/place.tcl flow/scripts/scan_chains.tcl $(PART_FLOW)
 $(PART_DIR)/5_3_place.odb: $(PART_DIR)/stamps/place
 	$(call part_stage,flow/cal_partition/place.tcl,5_place)
 
-.PHONY: part-groute
-part-groute: $(PART_DIR)/5_4_groute.odb
-$(PART_DIR)/stamps/groute: $(PART_DIR)/5_3_place.odb FORCE
+.PHONY: part-cts part-groute part-route part-final part-gds
+part-cts: $(PART_DIR)/6_cts.odb
+$(PART_DIR)/stamps/cts: $(PART_DIR)/5_3_place.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/cts.tcl flow/scripts/clock_tree.tcl $(PART_FLOW)
+$(PART_DIR)/6_cts.odb: $(PART_DIR)/stamps/cts
+	$(call part_stage,flow/cal_partition/cts.tcl,6_cts)
+
+part-groute: $(PART_DIR)/7_groute.odb
+$(PART_DIR)/stamps/groute: $(PART_DIR)/6_cts.odb FORCE
 	@$(STAMP) $@ $< flow/cal_partition/groute.tcl scripts/congestion_png.py scripts/layout_png.py $(PART_FLOW)
-$(PART_DIR)/5_4_groute.odb: $(PART_DIR)/stamps/groute
-	$(call part_stage,flow/cal_partition/groute.tcl,5_4_groute)
-	python3 scripts/congestion_png.py $(PART_DIR)/reports/5_4_gcells.tsv $(PART_DIR)/reports/5_4_congestion.png \
-	  $(PART_DIR)/reports/5_4_density.png | tee $(PART_DIR)/reports/5_4_maps.txt
+$(PART_DIR)/7_groute.odb: $(PART_DIR)/stamps/groute
+	$(call part_stage,flow/cal_partition/groute.tcl,7_groute)
+	python3 scripts/congestion_png.py $(PART_DIR)/reports/7_gcells.tsv $(PART_DIR)/reports/7_congestion.png \
+	  $(PART_DIR)/reports/7_density.png | tee $(PART_DIR)/reports/7_maps.txt
+
+part-route: $(PART_DIR)/8_route.odb
+$(PART_DIR)/stamps/route: $(PART_DIR)/7_groute.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/droute.tcl $(PART_FLOW)
+$(PART_DIR)/8_route.odb: $(PART_DIR)/stamps/route
+	$(call part_stage,flow/cal_partition/droute.tcl,8_route)
+
+# hand-off: database, DEF, netlist, SPEF and the merged layout
+PART_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+PART_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+part-final: $(PART_DIR)/6_final.gds
+$(PART_DIR)/stamps/final: $(PART_DIR)/8_route.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/final.tcl scripts/gds_merge.sh $(PART_FLOW)
+$(PART_DIR)/6_final.gds: $(PART_DIR)/stamps/final
+	$(call part_stage,flow/cal_partition/final.tcl,9_final)
+	scripts/gds_merge.sh cal_partition $(PART_DIR)/6_final.def $@ $(PART_LEFS) -- $(PART_GDS) \
+	  2>&1 | tee $(PART_DIR)/logs/9_gds.log
 
 # placed timing at both corners, the layout picture and the early sign-off of the placed partition
 part-timing: $(PART_DIR)/5_3_place.odb
@@ -93,3 +122,8 @@ ci:
 	bash scripts/ci.sh
 
 include flow/grysbok_cal/top.mk
+
+# netlist simulations, scan shift simulation and the project's own physical checks
+-include tests/netlist/netlist.mk
+-include tests/scan/scan.mk
+-include scripts/checks.mk

@@ -2,7 +2,7 @@ source flow/scripts/kit.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
 file mkdir $report_dir
-open_stage $result_dir/5_3_place.odb constraints/cal_partition/flow.sdc
+open_stage $result_dir/6_cts.odb constraints/cal_partition/flow.sdc 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -15,6 +15,26 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# The top's wires reach each input buffer through the partition's pin, and the abstract gives the top
+# no antenna data for them, so every input buffer gets a diode beside it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
+    lassign [[$iterm getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$bterm getNet]
+    incr diodes
+  }
+}
+puts "groute: $diodes port diodes"
+global_connect
+detailed_placement
+
 # Capacity is cut hardest on Metal2, where the cells' pins crowd the detailed router, and least on
 # Metal4 and Metal5, which carry the long wires.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -24,8 +44,8 @@ dict for {layer adjustment} $adjustments {
 }
 
 # GRT writes its list of overflowing gcells only when there are some, so an old one is removed first.
-file delete -force $report_dir/5_4_overflow_gcells.rpt
-global_route -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion -verbose
+file delete -force $report_dir/7_overflow_gcells.rpt
+global_route -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion -verbose
 
 # electrical and setup repair on global-route parasitics
 # The dont-use list is not kept in the database, so it is set again as in placement.
@@ -35,13 +55,14 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 
 # The incremental route sends a few nets that the first pass left alone round the SRAM row, so the
 # electrical repair runs once more on the final routes.
@@ -49,10 +70,13 @@ estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_4_overflow_gcells.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
+
+# antennas, repaired on the final global routes
+repair_antennas -iterations 5 -ratio_margin 30
 check_placement -verbose
 puts "groute: [llength [$block getInsts]] cells after repair, $placed_cells before"
-write_db $result_dir/5_4_groute.odb
+write_db $result_dir/7_groute.odb
 
 # gcell table for the congestion and density maps
 # The grid's capacity is every track of a gcell, and its usage counts the tracks that the adjustment
@@ -111,7 +135,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set table [open $report_dir/5_4_gcells.tsv w]
+set table [open $report_dir/7_gcells.tsv w]
 puts $table [join [concat {x0 y0 x1 y1 row_area cell_area macro_area} \
   [lmap layer $routing_layers {string cat "${layer}_capacity\t${layer}_usage"}]] "\t"]
 set area_unit [expr {double($dbu) * $dbu}]
@@ -149,7 +173,7 @@ for {set i 0} {$i < $columns} {incr i} {
 close $table
 
 # overflow by layer
-set summary [open $report_dir/5_4_overflow.rpt w]
+set summary [open $report_dir/7_overflow.rpt w]
 puts $summary [format "%-8s %10s %10s %12s %12s" layer capacity usage overflow max_overflow]
 set total_overflow 0
 foreach layer $routing_layers {
@@ -158,11 +182,11 @@ foreach layer $routing_layers {
   incr total_overflow $overflow($layer)
 }
 close $summary
-puts [exec cat $report_dir/5_4_overflow.rpt]
+puts [exec cat $report_dir/7_overflow.rpt]
 
 # timing on global-route parasitics, slow corner for setup and fast for hold, clocks still ideal
 estimate_parasitics -global_routing
-set timing [open $report_dir/5_4_timing.rpt w]
+set timing [open $report_dir/7_timing.rpt w]
 puts $timing [format "setup slow  wns %.3f  tns %.3f" \
   [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max]]
 puts $timing [format "hold fast   wns %.3f  tns %.3f" \
@@ -170,12 +194,12 @@ puts $timing [format "hold fast   wns %.3f  tns %.3f" \
 puts $timing [format "hold slow   wns %.3f  tns %.3f" \
   [sta::worst_slack -scene slow -min] [sta::total_negative_slack -scene slow -min]]
 close $timing
-puts [exec cat $report_dir/5_4_timing.rpt]
+puts [exec cat $report_dir/7_timing.rpt]
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
-  >> $report_dir/5_4_timing.rpt
+  >> $report_dir/7_timing.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end \
-  >> $report_dir/5_4_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/5_4_timing.rpt
+  >> $report_dir/7_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/7_timing.rpt
 
 # accumulator read, saturating add and write
 proc required {kind objects description} {

@@ -6,6 +6,21 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # global placement
 global_placement -timing_driven -density 0.62
+
+# scan chains
+source flow/scripts/scan_chains.tcl
+set block [ord::get_db_block]
+set chain_count 4
+set segments [scan_segments [scan_flops] $chain_count 40.0 {*stage1*}]
+set heads {}
+set tails {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend heads [[$block findBTerm "scan_in\[$k\]"] getNet]
+  lappend tails [list port "scan_out\[$k\]"]
+}
+scan_stitch $segments $heads $tails [[$block findBTerm scan_en] getNet]
+scan_write_chains $result_dir/scan_chains.tsv $segments $tails
+puts "place: [join [lmap segment $segments {llength $segment}] {, }] flops in the scan chains"
 write_db $result_dir/5_1_global.odb
 
 # electrical and setup repair

@@ -25,9 +25,11 @@ proc read_kit_libraries {} {
   }
 }
 
-proc open_stage {odb sdc} {
+# After the tree, the SDC finds the port budgets' reference registers itself (clock_tree_built).
+proc open_stage {odb sdc {clock_tree_built 0}} {
   read_kit_libraries
   read_db $odb
-  read_sdc $sdc
+  set ::clock_tree_built $clock_tree_built
   source $::platform_dir/setRC.tcl
+  read_sdc $sdc
 }
