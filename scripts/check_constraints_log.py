@@ -1,9 +1,6 @@
 import re
 import sys
 
-# Scan inputs of the flops stay unconstrained until the chains are stitched after placement.
-SCAN_PINS = re.compile(r"/(SCD|SCE)$")
-
 path = sys.argv[1]
 failures = []
 endpoints = 0
@@ -24,8 +21,7 @@ with open(path) as handle:
             seen_check = True
         if in_list and line.startswith("  "):
             endpoints += 1
-            if not SCAN_PINS.search(line.strip()):
-                failures.append(f"unconstrained endpoint {line.strip()}")
+            failures.append(f"unconstrained endpoint {line.strip()}")
         elif in_list:
             in_list = False
 

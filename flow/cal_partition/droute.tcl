@@ -4,6 +4,7 @@ set report_dir $result_dir/reports
 file mkdir $report_dir
 open_stage $result_dir/7_groute.odb constraints/cal_partition/flow.sdc 1
 set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Filler goes in before routing, so the router sees the final Metal1. Decap cells are left out because
 # they break the kit's Metal1 spacing rule next to some cells.
@@ -12,7 +13,7 @@ check_placement -verbose
 
 # detailed routing
 set_thread_count [ord::thread_count]
-detailed_route -output_drc $report_dir/8_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+detailed_route -output_drc $report_dir/8_route_drc.rpt \
   -save_guide_updates -verbose 1
 
 # Antennas that the diodes of global routing missed are repaired and rerouted.
@@ -21,7 +22,7 @@ while {[check_antennas -report_file $report_dir/8_antenna.rpt] > 0 && $antenna_r
   repair_antennas -ratio_margin 10
   detailed_placement
   check_placement -verbose
-  detailed_route -output_drc $report_dir/8_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  detailed_route -output_drc $report_dir/8_route_drc.rpt \
     -save_guide_updates -verbose 1
   incr antenna_rounds
 }

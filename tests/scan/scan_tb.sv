@@ -1,0 +1,150 @@
+`timescale 1ps / 1ps
+
+module scan_tb;
+
+  localparam int HALF_PERIOD = 4340;
+  localparam int DRIVE_DELAY = 5000;
+  localparam int OP_IDLE = 1;
+  localparam int OP_SHIFT = 2;
+  localparam int OP_CAPTURE = 3;
+  localparam int OP_TRACE_ON = 4;
+  localparam int OP_TRACE_OFF = 5;
+  localparam int OP_END = 6;
+  localparam int PRINT_LIMIT = 200;
+
+  logic        clk_core = 1'b0;
+  logic        test_mode = 1'b1;
+  logic        scan_en = 1'b0;
+  logic        reset_n = 1'b1;
+  logic [63:0] scan_in = '0;
+  logic [63:0] scan_out;
+
+  scan_harness u_harness (
+    .clk_core  (clk_core),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .reset_n   (reset_n),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // clk_core at 115.2 MHz
+  initial
+    forever begin
+      #HALF_PERIOD clk_core = 1'b1;
+      #HALF_PERIOD clk_core = 1'b0;
+    end
+
+  // inputs change in the low phase, away from both clock edges, because the tdo flop captures on the falling one
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clk_core);
+    #DRIVE_DELAY;
+  endtask
+
+  initial begin
+    string  program_file;
+    string  activity_file;
+    int     handle;
+    int     fields;
+    int     op;
+    int     op_index;
+    int     phase_start;
+    longint first;
+    longint second;
+    longint third;
+    longint checked;
+    longint mismatches;
+    bit     in_burst;
+    bit     done;
+    longint chain_checked [64];
+    longint chain_mismatches [64];
+
+    if (!$value$plusargs("program=%s", program_file))
+      $fatal(1, "no +program");
+    if (!$value$plusargs("activity=%s", activity_file))
+      activity_file = "";
+    if (!$value$plusargs("phase_start=%d", phase_start))
+      phase_start = -1;
+    handle = $fopen(program_file, "r");
+    if (handle == 0)
+      $fatal(1, "cannot open %s", program_file);
+
+    checked = 0;
+    mismatches = 0;
+    foreach (chain_checked[chain]) begin
+      chain_checked[chain] = 0;
+      chain_mismatches[chain] = 0;
+    end
+    in_burst = 1'b0;
+    done = 1'b0;
+    op_index = 0;
+    #DRIVE_DELAY;
+
+    while (!done) begin
+      fields = $fscanf(handle, "%h %h %h %h\n", op, first, second, third);
+      if (fields != 4)
+        $fatal(1, "program line %0d: %0d fields", op_index + 1, fields);
+      case (op)
+        OP_IDLE, OP_CAPTURE: begin
+          scan_en = 1'b0;
+          scan_in = '0;
+          cycles(int'(first));
+          in_burst = 1'b0;
+        end
+
+        OP_SHIFT: begin
+          for (int chain = 0; chain < 64; chain++)
+            if (third[chain]) begin
+              checked++;
+              chain_checked[chain]++;
+              if (scan_out[chain] !== second[chain]) begin
+                mismatches++;
+                chain_mismatches[chain]++;
+                if (mismatches <= PRINT_LIMIT)
+                  $display("MISMATCH op %0d chain %0d expected %0d got %b", op_index, chain, second[chain],
+                           scan_out[chain]);
+              end
+            end
+          if (!in_burst && phase_start >= 0)
+            u_harness.deposit_phase(phase_start);
+          scan_in = first;
+          scan_en = 1'b1;
+          cycles(5);
+          in_burst = 1'b1;
+        end
+
+        // the activity file counts time from zero, so the window is printed for its correction
+        OP_TRACE_ON:
+          if (activity_file != "") begin
+            $dumpfile(activity_file);
+            $dumpvars(0, u_harness.u_dut);
+            $display("SCAN ACTIVITY FROM %0t", $time);
+          end
+
+        OP_TRACE_OFF:
+          if (activity_file != "") begin
+            $dumpflush;
+            $display("SCAN ACTIVITY TO %0t", $time);
+          end
+
+        OP_END:
+          done = 1'b1;
+
+        default:
+          $fatal(1, "program line %0d: op %0d", op_index + 1, op);
+      endcase
+      op_index++;
+    end
+
+    foreach (chain_checked[chain])
+      if (chain_checked[chain] > 0)
+        $display("SCAN CHAIN %0d CHECKED %0d MISMATCHES %0d", chain, chain_checked[chain], chain_mismatches[chain]);
+    $display("SCAN CHECKED %0d MISMATCHES %0d", checked, mismatches);
+    if (mismatches == 0)
+      $display("SCAN PASS");
+    else
+      $display("SCAN FAIL");
+    $finish;
+  end
+
+endmodule
