@@ -19,8 +19,10 @@ detailed_route -output_drc $report_dir/8_route_drc.rpt \
 # Antennas that the diodes of global routing missed are repaired and rerouted.
 set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] > 0 && $antenna_rounds < 3} {
+  remove_fillers
   repair_antennas -ratio_margin 10
   detailed_placement
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose
   detailed_route -output_drc $report_dir/8_route_drc.rpt \
     -save_guide_updates -verbose 1

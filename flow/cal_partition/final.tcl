@@ -2,6 +2,9 @@ source flow/scripts/kit.tcl
 set result_dir $::env(RESULT_DIR)
 open_stage $result_dir/8_route.odb constraints/cal_partition/flow.sdc 1
 
+# Repair buffers, hold buffers and filler join the supply nets here. Their pins touch the rails already.
+global_connect
+
 # hand-off database, layout and netlist
 write_db $result_dir/6_final.odb
 write_def $result_dir/6_final.def
