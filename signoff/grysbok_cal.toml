@@ -68,7 +68,7 @@ sdc = ["constraints/grysbok_cal/bist.sdc"]
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).
 [power]
-sources.VDD = [["TopMetal2", 711.00, 6.00], ["TopMetal2", 2060.00, 40.00], ["TopMetal2", 3420.00, 6.00],
-               ["TopMetal2", 711.00, 2722.00], ["TopMetal2", 2060.00, 2680.00], ["TopMetal2", 3420.00, 2722.00]]
-sources.VSS = [["TopMetal2", 701.00, 20.00], ["TopMetal2", 2050.00, 20.00], ["TopMetal2", 3414.04, 20.00],
-               ["TopMetal2", 701.00, 2714.00], ["TopMetal2", 2050.00, 2660.00], ["TopMetal2", 3414.04, 2714.00]]
+sources.VDD = [["TopMetal2", 711.00, 8.28], ["TopMetal2", 711.00, 2746.00], ["TopMetal2", 2100.00, 40.00],
+               ["TopMetal2", 2100.00, 2680.00], ["TopMetal2", 3420.00, 8.28], ["TopMetal2", 3420.00, 2746.00]]
+sources.VSS = [["TopMetal2", 701.00, 20.00], ["TopMetal2", 701.00, 2738.00], ["TopMetal2", 2090.00, 20.00],
+               ["TopMetal2", 2090.00, 2660.00], ["TopMetal2", 3421.72, 20.00], ["TopMetal2", 3421.72, 2738.00]]

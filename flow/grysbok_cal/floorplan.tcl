@@ -18,8 +18,14 @@ if {[llength $partitions] != 4} {
 set master [[lindex $partitions 0] getMaster]
 set partition_width [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
-set trunk_width 220.0
-set spine_height 250.0
+# About 742 nets cross the north trunk beside p0's and p1's port fields: all 514 vector wires and the
+# port fields' weight, register and BIST wires on their way to the centre. At 60% of the Metal2 and Metal4
+# tracks at 0.48 um that needs 742 / 0.6 / 2 * 0.48 = 297 um.
+set trunk_width 300.0
+# Beside the trunks about 890 nets cross the spine: the beam bus, the merged weights and the wiring of the
+# merge queues, BIST sequencer and register bridge around the centre. At 60% of the Metal3 and Metal5
+# tracks at 0.42 um that needs 890 / 0.6 / 2 * 0.42 = 312 um.
+set spine_height 320.0
 set port_row 20.0
 set die_width [expr {ceil((2 * $partition_width + $trunk_width) / $site_width) * $site_width}]
 set die_height [expr {ceil((2 * $partition_height + $spine_height + 2 * $port_row) / $row_height) * $row_height}]
@@ -91,7 +97,9 @@ set_io_pin_constraint -pin_names $north_pins -region top:$trunk_x0-$trunk_x1
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_y0-$spine_y1
 set_io_pin_constraint -pin_names $south_pins -region bottom:$trunk_x0-$trunk_x1
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks \
+# Pins stand two tracks apart. At one track the pin placer packed the 396 west pins into 90 um in the middle
+# of the spine, and their wires overflowed every track there.
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks \
   -corner_avoidance 0
 
 # Placement regions keep each unit beside the pins or partition ports that it serves.
@@ -132,7 +140,8 @@ proc unit_region {name boxes patterns} {
 }
 
 set centre_x [expr {($trunk_x0 + $trunk_x1) / 2.0}]
-set centre_half 900.0
+# the centre box keeps the area that it had in a spine of 250 um
+set centre_half [expr {round(900.0 * 250.0 / $spine_height)}]
 set spine_end 360.0
 
 # ring node, TAP and reset synchronizers beside their south pins

@@ -12,11 +12,10 @@ set tech [ord::get_db_tech]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # The adjustments hold only where the top has tracks: in the trunks, the spine and the port rows. A spine of
-# 251 um has 597 tracks on each of Metal3 and Metal5 for the 396 wires of the beam bus and the merged weights,
-# so with 0.3 and 0.15 these take 43% of the tracks left. A trunk of 220 um has 459 tracks on each of Metal2 and
-# Metal4 and about 70 on TopMetal1 between the straps. Beside each partition's port field about 740 nets
-# cross it, the 515 vector wires and the ports' weight, register and BIST wires, so Metal2, Metal4 and
-# TopMetal1 keep no more than 0.2, 0.1 and 0.1.
+# 323 um has 769 tracks on each of Metal3 and Metal5 for the about 890 nets that cross it beside the trunks,
+# so with 0.3 and 0.15 these take 75% of the tracks left. A trunk of 300 um has 625 tracks on each of Metal2
+# and Metal4 for the about 760 nets that cross it beside the partitions' port fields, 72% of what is left
+# with 0.2 and 0.1.
 set adjustments {Metal2 0.2 Metal3 0.3 Metal4 0.1 Metal5 0.15 TopMetal1 0.1}
 dict for {layer adjustment} $adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
