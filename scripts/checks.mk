@@ -1,0 +1,85 @@
+# the project's own physical checks, on the sign-off runs and final databases of both levels
+CHECK_DIR = build/checks
+CHECK_JOBS ?= 2
+CHECK_ODB = openroad -python -no_init -threads 1 -exit scripts/layout_checks.py
+
+# sign-off output folders, each with layout/final.v, layout/final.odb and parasitics/CORNER.spef
+PART_SIGNOFF ?= build/signoff/cal_partition
+TOP_SIGNOFF ?= build/signoff/grysbok_cal
+
+PART_FINAL_ODB ?= $(PART_DIR)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_DIR)/6_final.odb
+CHANNEL_ODB ?= $(firstword $(wildcard $(TOP_FINAL_ODB)) $(TOP_DIR)/4_place.odb)
+
+# activity of the block's scan shift simulation, and the block's instance in it
+SHIFT_ACTIVITY ?= build/scan/grysbok_cal_shift.saif
+SHIFT_SCOPE ?= scan_tb/u_harness/u_dut
+
+OWN_CHECKS = flat-timing partition-shape channel-widths hold-buffers shift-ir
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS)
+
+# every check runs, and the target fails if any of them does
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Setup at the slow corner and hold at the slow and fast corners, in every mode, across both levels. The
+# specification's clock and port targets stand in the top's mode SDCs, so every slack must be at least zero.
+flat-timing:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/flat_timing.py --part $(PART_SIGNOFF) --top $(TOP_SIGNOFF) --out $(CHECK_DIR)/flat_timing \
+	  --jobs $(CHECK_JOBS) 2>&1 | tee $(CHECK_DIR)/flat_timing.log
+
+# The specification's 1.6:1 partition at 53% (cells and macros over the core). The outline is cut to whole
+# rows and sites, which moves the ratio by less than 0.003, so 0.01 is allowed. The core is fixed at the
+# floorplan while the clock tree and hold repair add cells, so utilization may lie 3 points either side.
+partition-shape:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ODB) partition-shape $(PART_FINAL_ODB) 2>&1 | tee $(CHECK_DIR)/partition_shape.log | grep -v '^\['
+
+# A gap between facing partitions that holds no register of the top is a plain channel, with room only for
+# wires and repeaters, and the specification allows at most 40 um. Trunks and spine hold the top's registers.
+channel-widths:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ODB) channel-widths $(CHANNEL_ODB) 2>&1 | tee $(CHECK_DIR)/channel_widths.log | grep -v '^\['
+
+# Cells that repair_timing -hold inserts are named holdN. The specification keeps their area under 10% of
+# the standard-cell area in the partition and under 8% in the top, without fill, decap or macros.
+hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	status=0; \
+	$(CHECK_ODB) hold-buffers --level partition $(PART_FINAL_ODB) 2>&1 | tee $(CHECK_DIR)/hold_partition.log \
+	  | grep -v '^\[' || status=1; \
+	$(CHECK_ODB) hold-buffers --level top $(TOP_FINAL_ODB) 2>&1 | tee $(CHECK_DIR)/hold_top.log | grep -v '^\[' || status=1; \
+	exit $$status
+
+# The specification's 2% at 1.25 times the shift power is 1.6% at that power, shared as 1.0% inside the
+# partition and 0.6% in the top, the same shares as the sign-off limits. Each level is fed as sign-off feeds
+# it: the partition over its TopMetal1 pins, the top at its six TopMetal2 taps a rail.
+shift-ir:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/shift_ir.py --part $(PART_SIGNOFF) --top $(TOP_SIGNOFF) --activity $(SHIFT_ACTIVITY) \
+	  --scope $(SHIFT_SCOPE) --out $(CHECK_DIR)/shift_ir --jobs $(CHECK_JOBS) 2>&1 | tee $(CHECK_DIR)/shift_ir.log
+
+# Each check must fail on its bad input, and for the reason given. The flat timing and shift cases use the
+# synthesized netlists and the placed partition, so they run once those exist.
+BAD_DIR = $(CHECK_DIR)/bad
+expect_fail = if $(1) > $(BAD_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
+  elif ! grep -q -E '$(3)' $(BAD_DIR)/$(2).log; then echo "$(2): failed without '$(3)'"; status=1; \
+  else grep -E '^FAIL' $(BAD_DIR)/$(2).log | sed 's/^/$(2): /'; fi
+
+own-checks-bad:
+	@mkdir -p $(BAD_DIR)
+	@status=0; \
+	$(call expect_fail,python3 scripts/flat_timing.py --synthesized $(PART_DIR)/1_synth.v $(TOP_DIR)/1_synth.v \
+	  --part-spef tests/cases/checks/foreign_partition.spef --modes func --out $(BAD_DIR)/flat_timing,flat_timing,spef line); \
+	$(call expect_fail,python3 scripts/flat_timing.py --part $(BAD_DIR)/no_such_run --top $(TOP_SIGNOFF) \
+	  --out $(BAD_DIR)/flat_missing,flat_timing_missing,cannot run); \
+	$(call expect_fail,$(CHECK_ODB) partition-shape tests/cases/checks/square_partition.def,partition_shape,aspect 1.0); \
+	$(call expect_fail,$(CHECK_ODB) channel-widths tests/cases/checks/wide_channels.def \
+	  --lef tests/cases/checks/partition_abstract.lef,channel_widths,u_part0-u_part1 plain channel 100); \
+	$(call expect_fail,$(CHECK_ODB) hold-buffers tests/cases/checks/hold_heavy.def,hold_buffers,limit under 10); \
+	$(call expect_fail,python3 scripts/shift_ir.py --levels partition --part-odb $(PART_DIR)/5_3_place.odb \
+	  --part-activity tests/cases/checks/shift_other_scope.vcd --part-scope scan_tb/u_harness/u_dut \
+	  --out $(BAD_DIR)/shift_ir,shift_ir,of pins); \
+	exit $$status
