@@ -106,18 +106,21 @@ Budgets
        1.64 um width and spacing the inner halves held about 170 wires and 200
        pins against 258 each.
      - serious
-     - North and south trunks of 220 um with the vector pins and wires on
-       Metal2 and Metal4 (916 pin slots), and no top signal over a partition.
-     - top global route with zero overflow, floorplan check script (pin sides)
-     - open
+     - North and south trunks with the vector pins and wires on Metal2 and
+       Metal4, and no top signal over a partition. The trunks were widened
+       from 220 um to 300 um by finding P6.
+     - top global route with zero overflow (run ``top_groute_tracks``),
+       floorplan check script (pin sides)
+     - passed
    * - B2
      - About 1,290 wires crossed the spine beside the partitions' port fields,
        against about 800 usable Metal3 and Metal5 tracks in 250 um.
      - serious
      - The partitions' port sides moved to their inner edges on the trunks, so
        the spine carries only the beam bus and the merged weights.
-     - top global route, with the congestion map kept
-     - open
+     - top global route, with the congestion map kept (run
+       ``top_groute_tracks``)
+     - passed
    * - B3
      - A correlator channel of 120 um left 40 um between the halos for about
        58,600 um² of lane logic, 107% of the strip.
@@ -287,7 +290,7 @@ Review of the revised architecture
        and about 686 cross the south trunk, against about 896 vertical tracks
        in 220 um. The trunk was sized for the 258 wires of lanes 2 and 3.
      - serious
-     - None yet. Wider trunks (260 to 280 um), port fields whose wires leave
-       below the vector pins, or lanes 2 and 3 brought in from the spine.
-     - top global route with no overflow
-     - open
+     - Trunks of 300 um and a spine of 323 um, both from track counts, and
+       the west pins two tracks apart.
+     - top global route with no overflow (run ``top_groute_tracks``)
+     - passed

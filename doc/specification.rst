@@ -440,22 +440,23 @@ Trunks and spine
 
 The widths come from track counts, with 60% of the tracks taken as usable for
 long wires. The vector port has 514 pins (512 data bits, ``vec_valid`` and
-``vec_sof``), placed on Metal2 and Metal4 in 0.48 um slots along the north edge
-of the north trunk. All 514 wires then run down the trunk, because the samplers
-of p0 and p1 sit near the spine. On two vertical layers at 60% they need 206 um,
-so the trunks are 220 um wide, which gives 916 slots and tracks and a use of
-56%. Below the spine the south trunk carries the 258 wires of lanes 2 and 3 and
-the wires of the south pins.
+``vec_sof``), placed on Metal2 and Metal4 along the north edge of the north
+trunk. All 514 wires run down the trunk, because the samplers of p0 and p1 sit
+near the spine, and beside the port fields of p0 and p1 they meet the weight,
+register and BIST wires on their way to the centre. Up to 759 nets then cross
+the north trunk and 688 the south trunk. On two vertical layers at 0.48 um and
+60% use, 750 wires need 750 / 0.6 / 2 x 0.48 = 300 um, so the trunks are
+300 um wide. Below the spine the south trunk carries the 258 wires of lanes 2
+and 3 and the wires of the south pins.
 
-The spine carries 396 wires east-west on Metal3 and Metal5: the beam bus (256
-data bits and ``beam_in_valid``) and the merged weight stream (``wt_valid``,
-``wt_data``, ``wt_tag`` and ``wt_ready``, 139 wires). At the 0.42 um pitch of
-these layers and 60% use they need 139 um. The spine is 250 um high, which
-gives 595 tracks on each layer, so the long wires take a third of the tracks.
-The rest carries the via stacks of the power straps, the pin access of the beam
-stages and the lane register, and the wiring at the centre where the trunks
-meet the merge, the bridge and the clock root. The same 250 um on the west edge
-takes the 396 pins of the beam input and weight port.
+The spine carries 396 wires east-west on Metal3 and Metal5 over its whole
+length: the beam bus (256 data bits and ``beam_in_valid``) and the merged
+weight stream (``wt_valid``, ``wt_data``, ``wt_tag`` and ``wt_ready``, 139
+wires). Just east of the trunks the wiring of the merge queues, the BIST
+sequencer and the register bridge joins them, about 891 nets in all. At the
+0.42 um pitch of these layers and 60% use they need 312 um, so the spine is
+320 um high (322.9 um in whole rows). The west edge of the spine takes the 396
+pins of the beam input and weight port, two tracks apart.
 
 Outline
 ~~~~~~~
@@ -463,9 +464,13 @@ Outline
 ================= ============================================================= ===========
 Direction         Sum                                                           Size
 ================= ============================================================= ===========
-East-west         20 + 1,832.64 + 220 + 1,832.64 + 20 um                        3,925.3 um
-North-south       20 + 1,145.34 + 250 + 1,145.34 + 20 um                        2,580.7 um
+East-west         2 x 1,911.36 + 300 um                                         4,122.7 um
+North-south       20 + 1,194.48 + 322.9 + 1,194.48 + 20 um                      2,751.8 um
 ================= ============================================================= ===========
+
+The partition outline is the placed one (1,911.36 x 1,194.48 um), about twice
+the area of the estimate because the partition holds about twice the planned
+instances.
 
 The lanes run about 1.3 mm from the north pins to the spine register, and
 about 0.5 mm from there to the channel mouths of p2 and p3. The beam and weight
