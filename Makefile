@@ -19,9 +19,10 @@ PART_FLOW = flow/scripts/kit.tcl constraints/common/derates.sdc \
 
 # The partition's stages run at a fixed thread count, because results depend on it.
 PART_THREADS = 8
+PART_OPENROAD = RESULT_DIR=$(PART_DIR) openroad -no_init -threads $(PART_THREADS) -exit
 define part_stage
 	@mkdir -p $(PART_DIR)/logs
-	RESULT_DIR=$(PART_DIR) openroad -no_init -threads $(PART_THREADS) -exit $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
+	$(PART_OPENROAD) $(1) 2>&1 | tee $(PART_DIR)/logs/$(2).log
 endef
 
 .PHONY: part-synth part-scan part-floorplan part-pdn part-place part-timing part-image part-early
@@ -88,11 +89,28 @@ PART_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(foreach ma
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 
+# ECO on the routed database, repaired on extracted parasitics
+.PHONY: part-eco
+part-eco: $(PART_DIR)/9_eco.odb
+$(PART_DIR)/stamps/eco: $(PART_DIR)/8_route.odb FORCE
+	@$(STAMP) $@ $< flow/cal_partition/eco.tcl flow/scripts/eco.tcl flow/scripts/extract.tcl \
+	  flow/scripts/report_extracted.tcl $(PART_FLOW)
+$(PART_DIR)/9_eco.odb: $(PART_DIR)/stamps/eco
+	@mkdir -p $(PART_DIR)/logs
+	EXTRACT_ODB=$(PART_DIR)/8_route.odb EXTRACT_PREFIX=$(PART_DIR)/9_eco_before $(PART_OPENROAD) \
+	  flow/scripts/extract.tcl 2>&1 | tee $(PART_DIR)/logs/9_extract_before.log
+	$(call part_stage,flow/cal_partition/eco.tcl,9_eco)
+	EXTRACT_ODB=$@ EXTRACT_PREFIX=$(PART_DIR)/9_eco_after $(PART_OPENROAD) \
+	  flow/scripts/extract.tcl 2>&1 | tee $(PART_DIR)/logs/9_extract_after.log
+	REPORT_ODB=$@ REPORT_PREFIX=$(PART_DIR)/9_eco_after REPORT_FILE=$(PART_DIR)/reports/9_eco_after.rpt \
+	  REPORT_SDC=constraints/cal_partition/flow.sdc $(PART_OPENROAD) flow/scripts/report_extracted.tcl \
+	  2>&1 | tee $(PART_DIR)/logs/9_report_after.log
+
 part-final: $(PART_DIR)/6_final.gds
-$(PART_DIR)/stamps/final: $(PART_DIR)/8_route.odb FORCE
+$(PART_DIR)/stamps/final: $(PART_DIR)/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/cal_partition/final.tcl scripts/gds_merge.sh $(PART_FLOW)
 $(PART_DIR)/6_final.gds: $(PART_DIR)/stamps/final
-	$(call part_stage,flow/cal_partition/final.tcl,9_final)
+	$(call part_stage,flow/cal_partition/final.tcl,10_final)
 	scripts/gds_merge.sh cal_partition $(PART_DIR)/6_final.def $@ $(PART_LEFS) -- $(PART_GDS) \
 	  2>&1 | tee $(PART_DIR)/logs/9_gds.log
 
@@ -120,6 +138,11 @@ part-early: $(PART_DIR)/5_3_place.odb
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# both levels from the sources to GDS, their sign-off runs and the project's own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
 
 include flow/grysbok_cal/top.mk
 

@@ -1,6 +1,6 @@
 source flow/scripts/kit.tcl
 set result_dir $::env(RESULT_DIR)
-open_stage $result_dir/8_route.odb constraints/cal_partition/flow.sdc 1
+open_stage $result_dir/9_eco.odb constraints/cal_partition/flow.sdc 1
 
 # Repair buffers, hold buffers and filler join the supply nets here. Their pins touch the rails already.
 global_connect
@@ -10,7 +10,6 @@ write_db $result_dir/6_final.odb
 write_def $result_dir/6_final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $result_dir/6_final.v
 
-# parasitics at the nominal extraction corner, for simulation and flat timing of the hand-off
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $result_dir/6_final.spef
+# parasitics of the hand-off at the slow and fast corners, after the database is written
+source flow/scripts/eco.tcl
+extract_corners $result_dir/6_final
