@@ -26,6 +26,7 @@ step() {
 step lock signoff lock
 step units bash tests/run_units.sh
 step bench signoff run signoff/grysbok_cal.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_bench
+step coverage signoff run signoff/grysbok_cal.toml -j 8 --only lock,design,coverage --out build/ci/signoff_coverage
 step partition-place make part-place
 step partition-constraints make part-check
 step constraints-bad-input bash -c '! python3 scripts/check_constraints_log.py tests/cases/constraints/bad_check.log'

@@ -104,10 +104,12 @@ module ring_master (
       transmit.push_back(17'h0);
   endtask
 
-  task automatic push_packet(logic [15:0] flits [$]);
+  // with close cleared, the next packet follows without an idle cycle
+  task automatic push_packet(logic [15:0] flits [$], bit close = 1);
     foreach (flits[i])
       transmit.push_back({1'b1, flits[i]});
-    transmit.push_back(17'h0);
+    if (close)
+      transmit.push_back(17'h0);
   endtask
 
   task automatic wait_sent();
@@ -117,7 +119,8 @@ module ring_master (
   endtask
 
   // start a request and return its tag without waiting for the reply
-  task automatic send_request(logic [1:0] kind, logic [15:0] address, logic [31:0] data, output logic [3:0] tag);
+  task automatic send_request(logic [1:0] kind, logic [15:0] address, logic [31:0] data, output logic [3:0] tag,
+                              input bit close = 1);
     logic [15:0] flits [$];
     tag = next_tag;
     next_tag++;
@@ -130,7 +133,7 @@ module ring_master (
     replies.delete(int'(tag));
     outstanding[tag] = 1;
     outstanding_address[tag] = address;
-    push_packet(flits);
+    push_packet(flits, close);
   endtask
 
   task automatic wait_reply(logic [3:0] tag, realtime timeout_ns, output reply_t reply, output bit got);

@@ -135,6 +135,48 @@ module tap_master (
     step(0, 0, unused);
   endtask
 
+  // a scan that stays in Pause for pause_cycles after pause_after bits and returns to Shift through Exit2;
+  // with end_in_pause it also ends through Pause and Exit2 to Update
+  task automatic shift_paused(bit ir, int length, logic [127:0] data_in, int pause_after, int pause_cycles,
+                              bit end_in_pause, output logic [127:0] data_out);
+    bit unused;
+    bit out;
+    data_out = '0;
+    step(1, 0, unused);
+    if (ir)
+      step(1, 0, unused);
+    step(0, 0, unused);
+    step(0, 0, unused);
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1 || i == pause_after - 1, data_in[i], out);
+      data_out[i] = out;
+      if (i == pause_after - 1 && i != length - 1) begin
+        repeat (pause_cycles)
+          step(0, 0, unused);
+        step(1, 0, unused);
+        step(0, 0, unused);
+      end
+    end
+    if (end_in_pause) begin
+      step(0, 0, unused);
+      step(1, 0, unused);
+    end
+    step(1, 0, unused);
+    step(0, 0, unused);
+  endtask
+
+  // Capture straight to Exit1 and Update, shifting nothing
+  task automatic capture_only(bit ir);
+    bit unused;
+    step(1, 0, unused);
+    if (ir)
+      step(1, 0, unused);
+    step(0, 0, unused);
+    step(1, 0, unused);
+    step(1, 0, unused);
+    step(0, 0, unused);
+  endtask
+
   task automatic instruction(logic [3:0] code);
     logic [3:0] captured;
     shift_ir(code, captured);

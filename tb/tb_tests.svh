@@ -399,6 +399,7 @@
       end
     join
     u_ring.read_expect(SCRATCH, 32'hFACE_0007, "SCRATCH after REG_READ");
+    ring_refusals();
 
     // core reset during a register access ends it with status core in reset, without a hang
     for (int delay = 0; delay < 60; delay += 3)
@@ -407,7 +408,80 @@
       reset_during_write(0, 1, delay, 300.0);
     u_ring.read_ok(RING_STATUS, data);
     check(data[0] == 1'b0, $sformatf("RING_STATUS %08h after the core left reset", data));
+
+    // the error count saturates, and a ring reset clears it
+    for (int i = 0; i < 256; i++)
+      push_cut(KIND_READ, 4'(i), SCRATCH, 1);
+    u_ring.wait_sent();
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[15:8] == 8'hFF, $sformatf("RING_STATUS %08h after 256 cut requests", data));
     odd_access_ring_reset();
+    u_ring.read_expect(RING_STATUS, 32'h0, "RING_STATUS after ring reset");
+  endtask
+
+  // a request of this node cut after length flits
+  task automatic push_cut(logic [1:0] kind, logic [3:0] tag, logic [15:0] address, int length);
+    logic [15:0] flits [$];
+    flits.push_back(u_ring.header(kind, NODE_ID, tag, 4'd0));
+    if (length > 1)
+      flits.push_back(address);
+    if (length > 2)
+      flits.push_back(16'h0BAD);
+    u_ring.push_packet(flits);
+  endtask
+
+  // unused node addresses, requests cut short, and a request that finds both reply slots full
+  task automatic ring_refusals();
+    logic [31:0] earlier;
+    logic [31:0] data;
+    logic [3:0] first;
+    logic [3:0] second;
+    logic [3:0] third;
+    reply_t reply;
+    bit got;
+
+    // read-only and unused addresses of the node
+    u_ring.write_ok(SCRATCH, 32'h600D_CAFE);
+    u_ring.read_ok(RING_STATUS, earlier);
+    u_ring.read_expect(16'h0003, 32'h0, "unused ring node address");
+    u_ring.read_expect(16'h00FF, 32'h0, "unused ring node address");
+    u_ring.write_ok(NODE_INFO, 32'hFFFF_FFFF);
+    u_ring.write_ok(RING_STATUS, 32'hFFFF_FFFF);
+    u_ring.write_ok(16'h0040, 32'hFFFF_FFFF);
+    u_ring.read_expect(NODE_INFO, {16'hCA10, 2'b00, NODE_ID, 8'h01}, "NODE_INFO after a write");
+    u_ring.read_expect(RING_STATUS, earlier, "RING_STATUS after a write");
+    u_ring.read_expect(SCRATCH, 32'h600D_CAFE, "SCRATCH after writes to other node addresses");
+
+    // A cut request gets no reply; the monitor fails on any reply whose tag nobody waits for.
+    push_cut(KIND_WRITE, 4'hE, SCRATCH, 3);
+    push_cut(KIND_READ, 4'hF, SCRATCH, 1);
+    push_cut(KIND_WRITE, 4'hD, partition_address(1, TOLERANCE), 2);
+    u_ring.idle(40);
+    u_ring.wait_sent();
+    u_ring.read_expect(SCRATCH, 32'h600D_CAFE, "SCRATCH after a cut write");
+    u_ring.read_expect(partition_address(1, TOLERANCE), 32'h4321, "TOLERANCE after a cut write");
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[15:8] == earlier[15:8] + 8'd3, $sformatf("RING_STATUS %08h after three cut requests, was %08h", data,
+                                                       earlier));
+
+    // the second request gets busy, the third finds both reply slots full and is dropped
+    earlier = data;
+    u_ring.send_request(KIND_READ, partition_address(2, TOLERANCE), '0, first);
+    u_ring.send_request(KIND_READ, SCRATCH, '0, second, 0);
+    u_ring.send_request(KIND_READ, NODE_INFO, '0, third);
+    u_ring.wait_reply(second, 20000.0, reply, got);
+    check(got && reply.kind == KIND_READ_REPLY && reply.status == STATUS_BUSY && reply.data == 32'h0,
+          $sformatf("second of three requests: got %0d kind %0d status %0d data %08h", got, reply.kind, reply.status,
+                    reply.data));
+    u_ring.wait_reply(first, 20000.0, reply, got);
+    check(got && reply.status == STATUS_DONE && reply.data == 32'h4321,
+          $sformatf("first of three requests: got %0d status %0d data %08h", got, reply.status, reply.data));
+    u_ring.wait_reply(third, 2000.0, reply, got);
+    check(!got, $sformatf("third request answered with status %0d although both reply slots were full",
+                          reply.status));
+    u_ring.read_ok(RING_STATUS, data);
+    check(data[15:8] == earlier[15:8] + 8'd2, $sformatf("RING_STATUS %08h after a busy and a dropped request, was %08h",
+                                                       data, earlier));
   endtask
 
   logic [31:0] scratch_patterns [4] = '{32'hA5A5_5A5A, 32'hFFFF_FFFF, 32'h0000_0001, 32'h8000_0000};
@@ -466,6 +540,20 @@
     check(out[7:0] == 8'h4C, $sformatf("unused instruction shifted out %02h, expected BYPASS", out[7:0]));
     u_tap.instruction(IR_IDCODE);
     u_tap.read_idcode("IDCODE instruction");
+
+    // scans through Pause, and Capture to Update without a shift
+    u_tap.instruction(IR_BYPASS);
+    u_tap.shift_paused(1, 4, {124'h0, IR_IDCODE}, 2, 3, 1, out);
+    check(out[3:0] == 4'b0001, $sformatf("instruction register captured %04b through Pause-IR", out[3:0]));
+    u_tap.shift_paused(0, 32, '0, 13, 4, 1, out);
+    check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE %08h through Pause-DR", out[31:0]));
+    u_tap.shift_paused(0, 32, '0, 31, 1, 0, out);
+    check(out[31:0] == IDCODE_VALUE, $sformatf("IDCODE %08h with Pause-DR before its last bit", out[31:0]));
+    u_tap.instruction(IR_BYPASS);
+    u_tap.capture_only(1);
+    u_tap.read_idcode("instruction 0001 captured and updated without a shift");
+    u_tap.capture_only(0);
+    u_tap.read_idcode("IDCODE after Capture-DR to Update-DR");
     u_ring.write_ok(SCRATCH, 32'h1234_5678);
     u_tap.reg_read(SCRATCH, data, valid);
     check(valid && data == 32'h1234_5678, $sformatf("REG_READ SCRATCH: valid %0d data %08h", valid, data));
@@ -515,6 +603,53 @@
     read_state(2, data);
     check(data[2:0] == 3'd0 && !data[4], $sformatf("partition 2 STATUS %08h after BIST aborted", data));
     run_case_integration(0, 0, "r2 after BIST aborted by trst_n");
+
+    // trst_n from zero to six core cycles after the Update-DR, with other select and algorithm codes
+    for (int i = 0; i < 24; i++) begin
+      u_tap.mbist_control({2'(i), 5'(i % 31 + 1), 1'b1});
+      #(core_period * i / 4.0);
+      pulse_resets(0, 0, 1, 200.0);
+      u_tap.reset_logic();
+      core_cycles(30);
+      read_state(i % 4, data);
+      check(data[2:0] == 3'd0 && !data[4], $sformatf("partition %0d STATUS %08h after trst_n %0d quarter cycles into BIST",
+                                                     i % 4, data, i));
+    end
+    u_tap.mbist_status(status);
+    check(status[1:0] == 2'b00, $sformatf("MBIST_STATUS %018h after the aborted starts", status));
+    read_meets_bist();
+  endtask
+
+  // A memory read that meets the start of BIST is answered with the word or with 0. The read leaves four tck
+  // cycles before the Update-DR of MBIST_CTRL, about its lead over the start, and 1.6 ns later in each pass.
+  task automatic read_meets_bist();
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [3:0] tag;
+    reply_t reply;
+    bit got;
+    u_ring.write_ok(partition_address(0, MEM_SELECT), 32'h0000_0010);
+    for (int i = 0; i < 24; i++) begin
+      u_ring.read_ok(partition_address(0, MEM_DATA_LO), word);
+      fork
+        u_tap.mbist_control(8'b0000_0001);
+        begin
+          @(negedge tck);
+          repeat (19) @(posedge tck);
+          #(1.6 * i);
+          u_ring.send_request(KIND_READ, partition_address(0, MEM_DATA_LO), '0, tag);
+        end
+      join
+      u_ring.wait_reply(tag, 20000.0, reply, got);
+      check(got && reply.status == STATUS_DONE && (reply.data == word || reply.data == 32'h0),
+            $sformatf("memory read at the start of BIST: got %0d status %0d data %08h, word %08h", got, reply.status,
+                      reply.data, word));
+      pulse_resets(0, 0, 1, 200.0);
+      u_tap.reset_logic();
+      core_cycles(30);
+      read_state(0, data);
+      check(data[2:0] == 3'd0 && !data[4], $sformatf("partition 0 STATUS %08h after BIST aborted", data));
+    end
   endtask
 
   task automatic wait_bist_done(string where);
@@ -562,14 +697,17 @@
     load_case("r2");
     write_case_config();
     u_ring.write_ok(BROADCAST | 16'(ROUNDS), 32'd1);
+    u_ring.write_ok(BROADCAST | 16'(MAX_ITER), 32'd0);
     load_integration(0);
     u_weights.accept_any = 1;
     start_integration(1, 0);
     wait_integration_done(3.0e6, "r2 stream with one round");
     note_inversion(4'b1111);
     u_weights.accept_any = 0;
+    for (int k = 0; k < 4; k++)
+      u_ring.read_expect(partition_address(k, ITERATIONS), 32'd16, "one sweep a subband with MAX_ITER 0");
     check_accumulators(0, "_round0", 0, 4, 16, "r2 after round 0");
-    u_ring.write_ok(BROADCAST | 16'(ROUNDS), 32'd2);
+    write_case_config();
     u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
     run_case_integration(0, 0, "r2");
     check_accumulators(0, "", 1, 4, 16, "r2");
