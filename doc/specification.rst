@@ -661,7 +661,14 @@ identity and the next integration starts afresh.
 Status
 ------
 
-The RTL is not frozen. The ports of both levels, the package and the wrappers
-are in place, and the unit bodies follow. The outline figures above are
-estimates until the first synthesis gives the cell area. The outline joins the
-sign-off limits at RTL freeze.
+The RTL is frozen at commit ``416a38d`` (merge queue beats written through
+fixed part-selects). Every later RTL change names its reason in the commit: a
+report, a review finding or a failing test. The outline above is the placed
+one of the first full pass.
+
+One change is known to be needed. The sign-off check of the final partition
+netlist against the RTL finds 201 of 3,153 registers whose next states differ,
+because synthesis re-encodes the state machines of the BIST engine and the
+sequencer and renames the accumulator arrays of the normal-matrix accumulator
+and the term engine. The state registers will keep their written encoding and
+the arrays become packed vectors.

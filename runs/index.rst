@@ -110,3 +110,33 @@ cell area without the macros.
      - 11,825 (5 it.), 101,922 (20 it.)
      - not run
      - 420,821
+   * - :doc:`top_groute_tracks`
+     - grysbok_cal
+     - global route
+     - 25,352
+     - -0.049
+     - -0.049
+     - +0.066 (ideal clocks)
+     - 0
+     - not run
+     - 424,152
+   * - :doc:`partition_route` (whole sign-off before the ECO)
+     - cal_partition
+     - GDS
+     - 38,734
+     - -1.454
+     - -25.751
+     - -0.004
+     - 0
+     - 0 (sign-off drc)
+     - 529,810
+   * - :doc:`partition_route` (whole sign-off after the ECO)
+     - cal_partition
+     - GDS
+     - 38,872
+     - -0.171
+     - -0.171
+     - +0.019
+     - 0
+     - 0 (sign-off drc)
+     - 531,458

@@ -10,6 +10,7 @@ set die [$block getDieArea]
 puts $boxes [format "die\t%.2f\t%.2f\t%.2f\t%.2f" 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
+  if {[[$inst getMaster] isFiller]} continue
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock]} {
     set group macro
