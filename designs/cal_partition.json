@@ -84,7 +84,8 @@
       "+test=bist",
       "+test=saturation",
       "+test=singular",
-      "+test=accumulators"
+      "+test=accumulators",
+      "+test=test_clocks"
     ],
     "instance": "dut.u_part0"
   },

@@ -691,6 +691,47 @@
     run_case_integration(1, 0, "integration after the all-zero one");
   endtask
 
+  // The smallest first-sweep change among the subbands of partition 0 in case r2 (subband 8). At this
+  // TOLERANCE every subband still runs both sweeps, so the case's results hold, and a change that reads
+  // low by a single step ends a solve one sweep early.
+  localparam logic [31:0] R2_BOUNDARY_TOLERANCE = 32'h0000_3B25;
+
+  // Words of one accumulator macro of partition 0, read while it solves, so that some reads wait behind a
+  // read of the solver. The words stand still during a solve, so each must equal the case's.
+  task automatic read_while_solving(int macro, string where);
+    logic [31:0] status;
+    logic [31:0] data;
+    int address;
+    int words_read;
+    int mismatches;
+    load_case_acc(0, 0, "");
+    while (!u_vectors.samples_done() && $realtime < watchdog_ns)
+      core_cycles(64);
+    do
+      read_state(0, status);
+    while (status[2:0] != 3'd3 && status[2:0] != 3'd4 && $realtime < watchdog_ns);
+    words_read = 0;
+    mismatches = 0;
+    address = 0;
+    while (status[2:0] != 3'd0 && $realtime < watchdog_ns) begin
+      address = (address + 37) % 448;
+      u_ring.write_ok(partition_address(0, MEM_SELECT), {20'h0, 3'(macro), 9'(address)});
+      for (int i = 0; i < 4; i++) begin
+        u_ring.read_ok(partition_address(0, MEM_DATA_LO), data);
+        words_read++;
+        if (data !== case_acc[448 * macro + address]) begin
+          mismatches++;
+          if (mismatches <= 8)
+            fail($sformatf("%s: macro %0d address %0d reads %08h, expected %08h", where, macro, address, data,
+                           case_acc[448 * macro + address]));
+        end
+      end
+      read_state(0, status);
+    end
+    check(words_read > 40, $sformatf("%s: only %0d words read during the solve", where, words_read));
+    $display("%s: %0d words of macro %0d read while solving, %0d of them differ", where, words_read, macro, mismatches);
+  endtask
+
   // accumulator words after round 0 and after whole integrations
   task automatic test_accumulators();
     bring_up();
@@ -709,7 +750,15 @@
     check_accumulators(0, "_round0", 0, 4, 16, "r2 after round 0");
     write_case_config();
     u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
-    run_case_integration(0, 0, "r2");
+    u_ring.write_ok(partition_address(0, TOLERANCE), R2_BOUNDARY_TOLERANCE);
+    load_integration(0);
+    expect_case_weights(0);
+    start_integration(case_rounds(), 0);
+    read_while_solving(1, "r2 solve");
+    wait_integration_done(3.0e6, "r2");
+    check_case_layout(0);
+    check_case_status(0, 1, "r2 with partition 0 at its convergence boundary");
+    u_ring.write_ok(partition_address(0, TOLERANCE), RESET_TOLERANCE);
     check_accumulators(0, "", 1, 4, 16, "r2");
     load_case("r1");
     write_case_config();
