@@ -71,8 +71,8 @@ Ordinary operation
      - minor
      - ``bist_fail_addr`` on the partition port.
      - ``test=bist`` on the final netlist, with a fault injected in a macro
-       model
-     - open
+       model (run ``netlist_sims``)
+     - passed
    * - O6
      - A ``tdo`` flop in the spine had about 2.2 ns for a 2.4 mm round trip to
        the pin.
@@ -127,8 +127,8 @@ Budgets
      - serious
      - A channel of 170 um.
      - partition placement density map, placed timing report of the
-       read-add-write paths
-     - open
+       read-add-write paths (run ``partition_route``)
+     - passed
    * - B4
      - The top grid had no north-south conductor. TopMetal2 is horizontal and
        the taps are on the north and south edges only, so the spine had no path
@@ -172,8 +172,8 @@ Limits, errors and mode changes
        whole number of rounds.
      - scan shift simulation with a capture between two bursts, seen to fail
        with the counter started at p2; at RTL, ``test=test_clocks`` (the top
-       shift clock's phase after two capture pulses)
-     - open
+       shift clock's phase after two capture pulses) (run ``netlist_sims``)
+     - passed
    * - L2
      - Internal resets came from scan flops. In shift, a 0 in the second flop
        of the ``rst_core_n`` synchronizer or in a partition's reset pipeline
@@ -183,8 +183,8 @@ Limits, errors and mode changes
      - Every synchronized reset bypassed to its pin in ``test_mode``, each
        partition's ``rst_n`` to ``rst_core_n``, the reset pins held inactive
        in shift, and reset crossing entries for the test modes.
-     - scan shift simulation with 0101 and 0011 flushed through each chain
-     - open
+     - scan shift simulation with 0101 and 0011 flushed through each chain (run ``netlist_sims``)
+     - passed
    * - L3
      - The ring and TCK flops were clocked by ``clk_core`` in shift, so their
        segment moved five places per round. Forcing all clock gates on would
@@ -192,8 +192,8 @@ Limits, errors and mode changes
      - serious
      - Their clock muxes take ``clk_shift_top`` in ``test_mode``, and the
        generator's gates are exempt from the test enable.
-     - scan shift simulation through the chains that hold ring and TAP flops
-     - open
+     - scan shift simulation through the chains that hold ring and TAP flops (run ``netlist_sims``)
+     - passed
    * - L4
      - The ring-to-core toggle bridge replayed or invented accesses when one
        side was reset alone. After a core reset with the request toggle at 1,

@@ -140,3 +140,13 @@ cell area without the macros.
      - 0
      - 0 (sign-off drc)
      - 531,458
+   * - :doc:`netlist_sims`
+     - grysbok_cal
+     - scan shift and netlist simulations
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
