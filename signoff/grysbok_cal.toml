@@ -68,7 +68,7 @@ sdc = ["constraints/grysbok_cal/bist.sdc"]
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).
 [power]
-sources.VDD = [["TopMetal2", 711.00, 8.28], ["TopMetal2", 711.00, 2746.00], ["TopMetal2", 2100.00, 40.00],
-               ["TopMetal2", 2100.00, 2680.00], ["TopMetal2", 3420.00, 8.28], ["TopMetal2", 3420.00, 2746.00]]
-sources.VSS = [["TopMetal2", 701.00, 20.00], ["TopMetal2", 701.00, 2738.00], ["TopMetal2", 2090.00, 20.00],
-               ["TopMetal2", 2090.00, 2660.00], ["TopMetal2", 3421.72, 20.00], ["TopMetal2", 3421.72, 2738.00]]
+sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2749.34], ["TopMetal2", 2100.00, 2.50],
+               ["TopMetal2", 2100.00, 2749.34], ["TopMetal2", 3350.16, 2.50], ["TopMetal2", 3350.16, 2749.34]]
+sources.VSS = [["TopMetal2", 577.88, 2.50], ["TopMetal2", 577.88, 2749.34], ["TopMetal2", 2090.00, 2.50],
+               ["TopMetal2", 2090.00, 2749.34], ["TopMetal2", 3360.16, 2.50], ["TopMetal2", 3360.16, 2749.34]]

@@ -7,6 +7,34 @@ set dbu [$block getDbUnitsPerMicron]
 # synthesis buffers
 remove_buffers
 
+# Scan flops replace the top's flops here, because scan_replace fails on a database with a power grid.
+# Chains are stitched after global placement. The shift clock generator's phase counter stays of plain
+# flops, since it must count while the chains shift.
+scan_replace
+set plain_flop [[ord::get_db] findMaster sg13g2_dfrbpq_1]
+set phase_flops 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match u_shift_clock/u_phase*/u_flop $name]} {
+    continue
+  }
+  set nets {}
+  foreach pin {CLK D RESET_B Q} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $plain_flop $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$inst findITerm $pin] connect $net
+    }
+  }
+  incr phase_flops
+}
+if {$phase_flops != 5} {
+  error "floorplan: expected five phase flops, found $phase_flops"
+}
+
 # The die is two partitions a row with the trunks between the columns, the spine between the rows and a port
 # row at the north and south edges. Trunk and spine widen to the next site and row.
 set site_width 0.48

@@ -20,16 +20,31 @@ source $platform_dir/setRC.tcl
 # The view carries no driving cell, so arcs do not count a driver into the clock port.
 create_clock -name clk -period 8.68 [get_ports clk]
 set_propagated_clock [get_clocks clk]
-# a floorplan database has no placement yet, so its arcs carry no wire load
+
+# A routed database gets its extracted parasitics. The extraction rules hold one nominal corner, and
+# sign-off times the slow corner with maximum and the fast corner with minimum RC, about 11% either side
+# of it, so resistance and capacitance are scaled by that much.
+set routed [expr {[[[[ord::get_db_block] findBTerm clk] getNet] getWire] ne "NULL"}]
 set unplaced 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
-if {$unplaced == 0} {
+if {$routed} {
+  set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -res_factor $rc_scale -cc_factor $rc_scale -gndc_factor $rc_scale
+  file mkdir $result_dir/views
+  set spef $result_dir/views/cal_partition_$corner.spef
+  write_spef $spef
+  read_spef $spef
+  puts "partition_views: extracted parasitics, scaled by $rc_scale"
+} elseif {$unplaced == 0} {
   estimate_parasitics -placement
 } else {
+  # a floorplan database has no placement yet, so its arcs carry no wire load
   puts "partition_views: $unplaced cells unplaced, arcs without wire load"
 }
 

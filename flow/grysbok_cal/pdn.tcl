@@ -97,7 +97,20 @@ set via_reach [expr {0.45 + 0.5}]
 # trunks. The columns of the northern and southern partitions coincide.
 set columns {}
 set north_partitions [list [$block findInst u_part0] [$block findInst u_part1]]
-set vdd_tm1 [lsort -real -index 0 [supply_shapes VDD TopMetal1]]
+# Columns follow only the straps that run the length of a partition or of the die. The top's short
+# TopMetal1 straps in the spine and the port rows lie between the partitions' pins, and a column over one
+# of them would meet no supply pin of its net over the partition, but overlap the other net's pin column.
+proc long_straps {shapes} {
+  set long {}
+  foreach shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    if {$y1 - $y0 > 500.0} {
+      lappend long $shape
+    }
+  }
+  return $long
+}
+set vdd_tm1 [lsort -real -index 0 [long_straps [supply_shapes VDD TopMetal1]]]
 set seen {}
 foreach shape $vdd_tm1 {
   lassign $shape x0 y0 x1 y1
@@ -123,7 +136,7 @@ foreach x $xs {
 puts "pdn: [llength $columns] vertical TopMetal2 columns a net"
 
 # the VSS strap of each column lies beside its VDD strap, at the pitch of the pair
-set vss_tm1 [supply_shapes VSS TopMetal1]
+set vss_tm1 [long_straps [supply_shapes VSS TopMetal1]]
 proc nearest_x {x shapes} {
   set best {}
   set distance 1e9
@@ -216,12 +229,7 @@ foreach column_x $columns {
       }
     }
 
-    # taps on the column where it crosses its net's strap nearest each edge
-    set south_strap [lindex [lsort -real -index 0 $own_crossings] 0]
-    set north_strap [lindex [lsort -real -index 0 $own_crossings] end]
-    dict lappend tap_columns $net_name [list [expr {($x0 + $x1) / 2.0}] \
-      [expr {([lindex $south_strap 0] + [lindex $south_strap 1]) / 2.0}] \
-      [expr {([lindex $north_strap 0] + [lindex $north_strap 1]) / 2.0}]]
+    dict lappend tap_columns $net_name [list $x0 $x1]
 
     set net [$block findNet $net_name]
     set swire [odb::dbSWire_create $net ROUTED]
@@ -256,25 +264,90 @@ foreach column_x $columns {
 }
 puts "pdn: $segment_count vertical TopMetal2 segments, $via_count TopVia2 cuts to TopMetal1"
 
-# Six taps a rail, three on each edge at a sixth, a half and five sixths of the width, on the column
-# nearest each point.
+# Six taps a rail, three on each of the north and south edges at a sixth, a half and five sixths of the
+# width, on the column nearest each point. A tap's column runs on from the die edge to the first full strap
+# of its net, and every strap of the other net in its way is cut around it, vias included. Otherwise the
+# column's end between the edge and that strap is joined only to the port rows' short straps, and the tap
+# feeds almost nothing.
+proc cut_strap {box gap_x0 gap_x1} {
+  set swire [$box getSWire]
+  set layer [$box getTechLayer]
+  set type [$box getWireShapeType]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  odb::dbSBox_destroy $box
+  if {[dbu $gap_x0] > $x0} {
+    odb::dbSBox_create $swire $layer $x0 $y0 [dbu $gap_x0] $y1 $type
+  }
+  if {[dbu $gap_x1] < $x1} {
+    odb::dbSBox_create $swire $layer [dbu $gap_x1] $y0 $x1 $y1 $type
+  }
+}
+
+proc via_reaches {box layer_name} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [expr {[[$via getTopLayer] getName] eq $layer_name}]
+}
+
+set full_strap 8.0
+set tap_inset 2.5
+set tm2 [$tech findLayer TopMetal2]
 set tap_file [open $result_dir/power_sources.txt w]
-foreach net_name {VDD VSS} {
+set cut_count 0
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set own_straps {}
+  foreach shape [dict get $horizontal $net_name] {
+    lassign $shape hx0 hy0 hx1 hy1
+    if {$hy1 - $hy0 >= $full_strap} {
+      lappend own_straps [list $hy0 $hy1]
+    }
+  }
+  set own_straps [lsort -real -index 0 $own_straps]
+  set south_end [lindex $own_straps 0 1]
+  set north_start [lindex $own_straps end 0]
+
   foreach fraction {0.1667 0.5 0.8333} {
     set target [expr {$fraction * $die_width}]
     set best {}
     foreach candidate [dict get $tap_columns $net_name] {
-      if {$best eq "" || abs([lindex $candidate 0] - $target) < abs([lindex $best 0] - $target)} {
+      set centre [expr {([lindex $candidate 0] + [lindex $candidate 1]) / 2.0}]
+      if {$best eq "" || abs($centre - $target) < abs(([lindex $best 0] + [lindex $best 1]) / 2.0 - $target)} {
         set best $candidate
       }
     }
-    lassign $best x south_y north_y
-    foreach y [list $south_y $north_y] {
-      puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name $x $y]
+    lassign $best x0 x1
+    set gap_x0 [expr {$x0 - $strap_clearance}]
+    set gap_x1 [expr {$x1 + $strap_clearance}]
+    foreach span [list [list 0.0 $south_end] [list $north_start $die_height]] {
+      lassign $span y0 y1
+      foreach swire [[$block findNet $other] getSWires] {
+        foreach box [$swire getWires] {
+          if {[um [$box xMax]] <= $gap_x0 || [um [$box xMin]] >= $gap_x1 \
+              || [um [$box yMax]] <= $y0 - $strap_clearance || [um [$box yMin]] >= $y1 + $strap_clearance} {
+            continue
+          }
+          if {[$box isVia]} {
+            if {[via_reaches $box TopMetal2]} {
+              odb::dbSBox_destroy $box
+            }
+          } elseif {[[$box getTechLayer] getName] eq "TopMetal2"} {
+            cut_strap $box $gap_x0 $gap_x1
+            incr cut_count
+          }
+        }
+      }
+      set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+      odb::dbSBox_create $swire $tm2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
     }
+    set x [expr {($x0 + $x1) / 2.0}]
+    puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name $x $tap_inset]
+    puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name $x [expr {$die_height - $tap_inset}]]
   }
 }
 close $tap_file
+puts "pdn: $cut_count straps cut around the tap columns"
 
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -293,6 +366,29 @@ foreach net_name {VDD VSS} {
 }
 if {$outside > 0} {
   error "pdn: $outside supply shapes reach outside the die"
+}
+
+# TopMetal2 shapes of the two nets closer than the strap clearance
+set vdd_tm2 [lsort -real -index 0 [supply_shapes VDD TopMetal2]]
+set vss_tm2 [lsort -real -index 0 [supply_shapes VSS TopMetal2]]
+set too_close 0
+foreach vdd $vdd_tm2 {
+  lassign $vdd ax0 ay0 ax1 ay1
+  foreach vss $vss_tm2 {
+    lassign $vss bx0 by0 bx1 by1
+    if {$bx0 >= $ax1 + $strap_clearance} {
+      break
+    }
+    if {$bx1 > $ax0 - $strap_clearance + 0.01 && $by0 < $ay1 + $strap_clearance - 0.01 \
+        && $by1 > $ay0 - $strap_clearance + 0.01 && $bx0 < $ax1 + $strap_clearance - 0.01} {
+      if {[incr too_close] <= 10} {
+        puts "pdn: VDD $vdd and VSS $vss closer than $strap_clearance um"
+      }
+    }
+  }
+}
+if {$too_close > 0} {
+  error "pdn: $too_close pairs of TopMetal2 supply shapes closer than $strap_clearance um"
 }
 
 write_db $result_dir/3_pdn.odb

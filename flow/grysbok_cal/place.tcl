@@ -7,6 +7,22 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # Global placement, wirelength-driven: its timing-driven repair stops with RSZ-2008 on this design.
 # The top's cells fill a fifth of the free rows, so density is set for the regions' boxes.
 global_placement -density 0.55 -pad_left 1 -pad_right 1
+
+# Scan chains. Chain k runs from scan_in[k] through a segment of the top's flops into chain k % 4 of
+# partition k / 4, whose group pulses before the top's in every shift round.
+source flow/scripts/scan_chains.tcl
+set block [ord::get_db_block]
+set chain_count 16
+set segments [scan_segments [scan_flops] $chain_count 40.0 {*/stage1*}]
+set heads {}
+set tails {}
+for {set k 0} {$k < $chain_count} {incr k} {
+  lappend heads [[$block findBTerm "scan_in\[$k\]"] getNet]
+  lappend tails [list pin "u_part[expr {$k / 4}]" "scan_in\[[expr {$k % 4}]\]"]
+}
+scan_stitch $segments $heads $tails [[$block findBTerm scan_en] getNet]
+scan_write_chains $result_dir/scan_chains.tsv $segments $tails
+puts "place: [join [lmap segment $segments {llength $segment}] {, }] top flops in the scan chains"
 write_db $result_dir/4_1_global.odb
 
 # electrical and setup repair
@@ -16,6 +32,7 @@ repair_design
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+global_connect
 write_db $result_dir/4_2_repair.odb
 
 # The legaliser keeps cells of no group out of every region, so repair buffers and ties that landed in a

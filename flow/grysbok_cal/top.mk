@@ -10,12 +10,15 @@ TOP_VIEW_FILES = $(TOP_DIR)/views/cal_partition.lef $(TOP_DIR)/views/cal_partiti
 # The partition's views come from its most advanced database, the floorplan until it is placed.
 PART_VIEW_SOURCE ?= $(firstword $(wildcard $(PART_DIR)/6_final.odb $(PART_DIR)/5_3_place.odb) $(PART_DIR)/4_pdn.odb)
 
+# The top's stages run at a fixed thread count, because results depend on it.
+TOP_THREADS = 12
+TOP_RUN = openroad -no_init -threads $(TOP_THREADS) -exit
 define top_stage
 	@mkdir -p $(TOP_DIR)/logs
-	RESULT_DIR=$(TOP_DIR) $(OPENROAD_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
+	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-groute
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final
 
 # one corner a session
 top-views: $(TOP_VIEW_FILES)
@@ -26,7 +29,7 @@ $(TOP_VIEW_FILES) &: $(TOP_DIR)/stamps/views
 	@mkdir -p $(TOP_DIR)/logs
 	for corner in slow fast typ; do \
 	  RESULT_DIR=$(TOP_DIR) VIEW_CORNER=$$corner PARTITION_ODB=$(PART_VIEW_SOURCE) \
-	    $(OPENROAD_RUN) flow/grysbok_cal/partition_views.tcl 2>&1 | tee $(TOP_DIR)/logs/views_$$corner.log; \
+	    $(TOP_RUN) flow/grysbok_cal/partition_views.tcl 2>&1 | tee $(TOP_DIR)/logs/views_$$corner.log; \
 	done
 
 top-synth: $(TOP_DIR)/1_synth.odb
@@ -35,10 +38,10 @@ $(TOP_DIR)/stamps/synth: $(TOP_VIEW_FILES) FORCE
 $(TOP_DIR)/1_synth.odb: $(TOP_DIR)/stamps/synth
 	rm -rf $(TOP_DIR)/orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/grysbok_cal/config.mk WORK_HOME=$(TOP_DIR)/orfs \
-	  NUM_CORES=$(NUM_CORES) synth
+	  NUM_CORES=$(TOP_THREADS) synth
 	cp $(TOP_ORFS)/1_2_yosys.v $(TOP_DIR)/1_synth.v
 	cp $(TOP_ORFS)/1_synth.odb $@
-	RESULT_DIR=$(TOP_DIR) $(OPENROAD_RUN) flow/grysbok_cal/count_cells.tcl 2>&1 | tee $(TOP_DIR)/logs/1_cells.log
+	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/count_cells.tcl 2>&1 | tee $(TOP_DIR)/logs/1_cells.log
 
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 $(TOP_DIR)/stamps/floorplan: $(TOP_DIR)/1_synth.odb FORCE
@@ -54,24 +57,57 @@ $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/stamps/pdn
 
 top-place: $(TOP_DIR)/4_place.odb
 $(TOP_DIR)/stamps/place: $(TOP_DIR)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/grysbok_cal/place.tcl $(TOP_FLOW)
+	@$(STAMP) $@ $< flow/grysbok_cal/place.tcl flow/scripts/scan_chains.tcl $(TOP_FLOW)
 $(TOP_DIR)/4_place.odb: $(TOP_DIR)/stamps/place
 	$(call top_stage,flow/grysbok_cal/place.tcl,4_place)
 
-top-groute: $(TOP_DIR)/5_groute.odb
-$(TOP_DIR)/stamps/groute: $(TOP_DIR)/4_place.odb FORCE
-	@$(STAMP) $@ $< flow/grysbok_cal/groute.tcl scripts/congestion_png.py scripts/layout_png.py $(TOP_FLOW)
+top-cts: $(TOP_DIR)/5_cts.odb
+$(TOP_DIR)/stamps/cts: $(TOP_DIR)/4_place.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/cts.tcl flow/grysbok_cal/hold.tcl flow/scripts/clock_tree.tcl \
+	  flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+# hold is repaired in a session of its own, with the fast corner alone
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts
+	$(call top_stage,flow/grysbok_cal/cts.tcl,5_1_tree)
+	$(call top_stage,flow/grysbok_cal/hold.tcl,5_2_hold)
+
+top-groute: $(TOP_DIR)/6_groute.odb
+$(TOP_DIR)/stamps/groute: $(TOP_DIR)/5_cts.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/groute.tcl flow/grysbok_cal/regions.tcl scripts/congestion_png.py $(TOP_FLOW)
 # the congestion maps are drawn before an overflow fails the stage
-$(TOP_DIR)/5_groute.odb: $(TOP_DIR)/stamps/groute
+$(TOP_DIR)/6_groute.odb: $(TOP_DIR)/stamps/groute
 	@mkdir -p $(TOP_DIR)/logs
-	RESULT_DIR=$(TOP_DIR) $(OPENROAD_RUN) flow/grysbok_cal/groute.tcl 2>&1 | tee $(TOP_DIR)/logs/5_groute.log \
+	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/groute.tcl 2>&1 | tee $(TOP_DIR)/logs/6_groute.log \
 	  || status=$$?; \
-	python3 scripts/congestion_png.py $(TOP_DIR)/reports/5_groute_gcells.tsv $(TOP_DIR)/reports/5_groute_congestion.png \
-	  $(TOP_DIR)/reports/5_groute_density.png | tee $(TOP_DIR)/reports/5_groute_maps.txt; \
+	python3 scripts/congestion_png.py $(TOP_DIR)/reports/6_groute_gcells.tsv $(TOP_DIR)/reports/6_groute_congestion.png \
+	  $(TOP_DIR)/reports/6_groute_density.png | tee $(TOP_DIR)/reports/6_groute_maps.txt; \
 	exit $${status:-0}
 
-# layout picture of the placed top
+top-route: $(TOP_DIR)/7_route.odb
+$(TOP_DIR)/stamps/route: $(TOP_DIR)/6_groute.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/droute.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
+	$(call top_stage,flow/grysbok_cal/droute.tcl,7_route)
+
+# hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
+TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
+TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
+top-final: $(TOP_DIR)/6_final.gds
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_route.odb FORCE
+	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
+	  scripts/gds_merge.sh $(TOP_FLOW)
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final
+	$(call top_stage,flow/grysbok_cal/final.tcl,8_final)
+	for corner in slow fast; do \
+	  RESULT_DIR=$(TOP_DIR) REPORT_CORNER=$$corner $(TOP_RUN) flow/grysbok_cal/report.tcl 2>&1 \
+	    | tee $(TOP_DIR)/logs/8_report_$$corner.log; \
+	done
+	scripts/gds_merge.sh grysbok_cal $(TOP_DIR)/6_final.def $@ $(TOP_LEFS) -- $(TOP_GDS) \
+	  2>&1 | tee $(TOP_DIR)/logs/8_gds.log
+
+# layout picture of the most advanced database: the routed top once it exists, else the placed one
+TOP_PICTURE_ODB ?= $(firstword $(wildcard $(TOP_DIR)/6_final.odb) $(TOP_DIR)/4_place.odb)
 .PHONY: top-picture
-top-picture: $(TOP_DIR)/4_place.odb
+top-picture:
 	@mkdir -p $(TOP_DIR)/reports
-	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads 1 -exit -python flow/grysbok_cal/picture.py $< $(TOP_DIR)/reports/layout.png
+	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads 1 -exit -python flow/grysbok_cal/picture.py $(TOP_PICTURE_ODB) \
+	  $(TOP_DIR)/reports/layout.png

@@ -6,11 +6,13 @@ foreach corner [dict keys $corner_libs] {
   dict lappend corner_libs $corner $view_dir/cal_partition_$corner.lib
 }
 
-proc open_top_stage {odb} {
+# After the tree, the SDC finds the port budgets' reference registers itself (clock_tree_built).
+proc open_top_stage {odb {clock_tree_built 0}} {
   read_kit_libraries
   read_db $odb
-  read_sdc constraints/grysbok_cal/flow.sdc
+  set ::clock_tree_built $clock_tree_built
   source $::platform_dir/setRC.tcl
+  read_sdc constraints/grysbok_cal/flow.sdc
 }
 
 # the partitions, found by master

@@ -1,0 +1,200 @@
+source flow/grysbok_cal/top.tcl
+source flow/grysbok_cal/regions.tcl
+source flow/scripts/clock_tree.tcl
+set result_dir $::env(RESULT_DIR)
+set report_dir $result_dir/reports
+file mkdir $report_dir
+open_top_stage $result_dir/4_place.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# clock trees: the core tree through the five shift gates, and the ring and TCK trees through their muxes
+# The tree builder left two TCK nets at twice the kit's fanout limit. Loads of a tree net over the limit are
+# split, in order along x, among buffers of the driver's kind placed at each group's centre.
+proc split_clock_loads {limit} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [load_count $net] <= $limit} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
+      set output [odb::dbNet_create $block "clknet_split_$index"]
+      $output setSigType CLOCK
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr index
+    }
+    puts "clock tree: [$net getName] split among $groups buffers"
+  }
+}
+
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -repair_clock_nets
+split_clock_loads 8
+join_regions
+detailed_placement -max_displacement {1000 200}
+global_connect
+check_clock_fanout 8
+
+# The partitions' registers sit the views' clock latency behind their clk pins (the mean of the views'
+# shortest and longest clock tree path), and the top's registers must see the same edge on every port path
+# between the two. A buffer chain after a shift gate delays the earlier side: the top's tree when every
+# partition is later, else each partition that is earlier than the top. The chains go after the gates,
+# because ahead of a gate its enable would need as much hold delay.
+proc view_clock_latency {lib_file} {
+  set text [read [set file [open $lib_file]]]
+  close $file
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;.*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      error "cts: no $kind in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * 1e-9}]
+}
+
+proc pin_arrival {pin_name clock corner} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  return [dict get $arrivals $clock $corner]
+}
+
+# seconds by which partition k's registers follow the top's
+proc partition_offset {k corner} {
+  set latency [dict get $::view_latency $corner]
+  return [expr {[pin_arrival u_part$k/clk clk_gate_p$k $corner] + $latency \
+    - [mean_clock_arrival clk_gate_top $corner] * 1e-9}]
+}
+
+# one more buffer at the head of the chain after a gate's output
+proc lengthen_chain {gate name index} {
+  set output [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[$output getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [[$output getNet] getName]] -buffer_name ${name}_$index \
+    -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  estimate_parasitics -placement
+}
+
+# Lengthens a chain until offset_command, which falls as the chain grows, is nearest zero. The first
+# buffer can shorten the path, since it drives the gate's long wire harder than the gate does, so the step
+# is taken from the last buffer that added delay, and an estimate of the rest goes in at once.
+proc balance_chain {gate name offset_command} {
+  set count 0
+  set step 0.0
+  set offset [{*}$offset_command]
+  while {$offset > $step / 2.0} {
+    lengthen_chain $gate $name $count
+    incr count
+    set next [{*}$offset_command]
+    if {$offset - $next > 0.0} {
+      set step [expr {$offset - $next}]
+    }
+    if {$step > 0.0 && $next > 2.0 * $step} {
+      for {set extra [expr {int($next / $step) - 1}]} {$extra > 0} {incr extra -1} {
+        lengthen_chain $gate $name $count
+        incr count
+      }
+      set next [{*}$offset_command]
+    }
+    set offset $next
+    if {$count > 100} {
+      error "cts: the chain after $gate does not converge"
+    }
+  }
+  return $count
+}
+
+proc least_partition_offset {corner} {
+  return [tcl::mathfunc::min {*}[lmap k {0 1 2 3} {partition_offset $k $corner}]]
+}
+
+proc report_offsets {} {
+  foreach corner {slow fast} {
+    puts [format "cts: partitions' registers after the top's at the %s corner: %s ns" $corner \
+      [join [lmap k {0 1 2 3} {format %.3f [expr {[partition_offset $k $corner] * 1e9}]}] {, }]]
+  }
+}
+
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set view_dir $result_dir/views
+set view_latency [dict create \
+  slow [view_clock_latency $view_dir/cal_partition_slow.lib] fast [view_clock_latency $view_dir/cal_partition_fast.lib]]
+report_offsets
+set chains [dict create top [balance_chain u_shift_clock/u_gate_top/u_gate clkdelay_top {least_partition_offset slow}]]
+foreach k {0 1 2 3} {
+  dict set chains p$k [balance_chain u_shift_clock/u_gate_p$k/u_gate clkdelay_p$k \
+    [list apply {{k} {expr {-[partition_offset $k slow]}}} $k]]
+}
+puts "cts: delay buffers after the shift gates: $chains"
+report_offsets
+join_regions
+detailed_placement -max_displacement {1000 200}
+global_connect
+
+# timing repair on the built tree, with the port budgets taken from the registers' mean arrival
+estimate_parasitics -placement
+read_sdc constraints/grysbok_cal/flow.sdc
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+join_regions
+detailed_placement -max_displacement {1000 200}
+optimize_mirroring
+global_connect
+check_placement -verbose
+write_db $result_dir/5_1_tree.odb
+
+# report
+estimate_parasitics -placement
+set timing [open $report_dir/5_cts_timing.rpt w]
+foreach {scene side} {slow max slow min} {
+  puts $timing [format "%-5s %-4s wns %.3f  tns %.3f" $scene $side \
+    [sta::worst_slack -scene $scene -$side] [sta::total_negative_slack -scene $scene -$side]]
+}
+foreach corner {slow fast} {
+  puts $timing [format "%-5s mean clock arrival: top %.3f ns, partition pins %s ns" $corner \
+    [mean_clock_arrival clk_gate_top $corner] \
+    [join [lmap k {0 1 2 3} {format %.3f [expr {[pin_arrival u_part$k/clk clk_gate_p$k $corner] * 1e9}]}] {, }]]
+}
+puts $timing [format "view clock latency: slow %.3f ns, fast %.3f ns" \
+  [expr {[dict get $view_latency slow] * 1e9}] [expr {[dict get $view_latency fast] * 1e9}]]
+foreach corner {slow fast} {
+  puts $timing [format "partitions' registers after the top's at the %s corner: %s ns" $corner \
+    [join [lmap k {0 1 2 3} {format %.3f [expr {[partition_offset $k $corner] * 1e9}]}] {, }]]
+}
+close $timing
+puts [exec cat $report_dir/5_cts_timing.rpt]
+report_clock_skew >> $report_dir/5_cts_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end \
+  >> $report_dir/5_cts_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end \
+  >> $report_dir/5_cts_timing.rpt
