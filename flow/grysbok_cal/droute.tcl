@@ -13,15 +13,38 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
+# the router's own count, from its last report
+proc route_violations {report_file} {
+  set violations 0
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+  return $violations
+}
+
 # detailed routing
 set_thread_count [ord::thread_count]
 set drc_report $report_dir/7_route_drc.rpt
 detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
-write_db $result_dir/7_route_first.odb
+set violations [route_violations $drc_report]
+if {![design_is_routed]} {
+  error "droute: the design has unrouted nets"
+}
+if {$violations > 0} {
+  error "droute: $violations routing violations remain"
+}
 
-# Antennas that the diodes of global routing missed are repaired and rerouted.
-set antenna_rounds 0
-while {[check_antennas -report_file $report_dir/7_antenna.rpt] > 0 && $antenna_rounds < 3} {
+# The clean route is kept before antennas are repaired. The second routing pass of an antenna round
+# reroutes the whole top (an hour on six threads), and on this design it once stopped with DRT-0206,
+# broken connectivity on 233 nets, which left no routed database at all.
+write_db $result_dir/7_route.odb
+set antennas [check_antennas -report_file $report_dir/7_antenna.rpt]
+puts "droute: clean route with $antennas antenna nets"
+if {$antennas > 0} {
   remove_fillers
   repair_antennas -ratio_margin 10
   join_regions
@@ -29,25 +52,14 @@ while {[check_antennas -report_file $report_dir/7_antenna.rpt] > 0 && $antenna_r
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
-  incr antenna_rounds
-}
-write_db $result_dir/7_route.odb
-
-# the router's own count, from its last report
-set violations 0
-set report [open $drc_report]
-while {[gets $report line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr violations
+  set antenna_report $report_dir/7_route_antenna_drc.rpt
+  if {[catch {detailed_route -output_drc $antenna_report -save_guide_updates -verbose 1} message]} {
+    puts "droute: the antenna round stopped ($message), 7_route.odb keeps the clean route with $antennas antenna nets"
+  } elseif {[route_violations $antenna_report] > 0 || ![design_is_routed]} {
+    puts "droute: the antenna round left violations, 7_route.odb keeps the clean route with $antennas antenna nets"
+  } else {
+    set antennas [check_antennas -report_file $report_dir/7_antenna.rpt]
+    write_db $result_dir/7_route.odb
+    puts "droute: antenna round routed clean, $antennas antenna nets left"
   }
-}
-close $report
-set antennas [check_antennas -report_file $report_dir/7_antenna.rpt]
-puts "droute: $violations routing violations and $antennas antenna nets after $antenna_rounds antenna rounds"
-if {![design_is_routed]} {
-  error "droute: the design has unrouted nets"
-}
-if {$violations > 0} {
-  error "droute: $violations routing violations remain"
 }
