@@ -10,41 +10,49 @@ vectors to the partitions, carries the beam bus through three register stages,
 merges the weights onto a 128-bit valid/ready port, and holds the ring node, an
 IEEE 1149.1 TAP and memory BIST for all twenty SRAMs.
 
-![placed partition](runs/images/cal_partition_place.png)
+![routed partition](runs/images/cal_partition_route.png)
 
-Placed `cal_partition` (run `partition_place`, colours by unit, SRAMs grey): the Jones SRAM along the north
-edge, the four accumulator SRAMs at the east end of the south edge with the
-correlator in the channel between them, the solver north of them, and every
-port on the east edge.
+Routed `cal_partition` (run `partition_route`, colours by unit, SRAMs grey): the
+Jones SRAM along the north edge, the four accumulator SRAMs in two rows at the
+east end of the south edge with the correlator in the channel between them,
+the solver north of them, and every port on the east edge.
 
 ## Status
 
-The design is not signed off. The RTL of both levels is complete and passes
-the block testbench. The partition is placed on its designed floorplan. The
-scan chains, clock trees, routing, GDS and a whole `signoff run` are the next
-pass. RTL freeze has not been declared.
+The design is not signed off. The RTL is frozen at commit `416a38d`. The
+partition has been taken through scan, clock tree, routing, an ECO and GDS,
+and has had two whole `signoff run`s. The top is stitched, has its clock tree
+and was detailed-routed to zero violations once, but its antenna round stopped
+the router, so it has no final database, GDS or sign-off run yet. Every miss
+stands in `signoff/pending` with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Vector step at two lanes | at most 112 / L + 1.67 = 57.67 cycles | 57 cycles | bench `test=workload` |
 | Correlator lanes | 2 to 4, nearest 17,000 instances | 2 | `partition_lanes` |
 | 2x2 inversion | at most 28 cycles | 25 cycles | bench `test=workload` |
-| Partition placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.228 ns, TNS 0 | `partition_place` |
-| Partition outline | 1.6:1 at 53% | 1.600 at 52.4% | `partition_place` |
-| Partition size | about 17,000 instances (estimate) | 35,957 placed | `partition_place` (open) |
-| Top placed setup, slow | WNS no worse than -0.43 ns before the full pass | +0.04 ns, TNS 0 | `top_place` |
-| Partition global route | no overflow | 0 on Metal2 to Metal5 | `partition_groute` |
-| Partition setup after global route, slow | closed | +0.052 ns, TNS 0, after repair (-2.784 ns before) | `partition_groute` |
-| Top global route | no overflow (review B1, B2) | did not converge: 11,825 gcells after 5 iterations, trunks short of tracks | `top_groute` (open) |
-| Block testbench | every run passes, under 40 s | 10 of 10 runs, about 20 s | `signoff run --only bench` |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 14 of 20 | `signoff run --only mutants` |
-| Top size | 19,000 cells (limit) | 18,395 synthesized, 25,254 placed with 4,378 ties | `top_place` |
-| Setup and hold in all four modes | closed | not run | |
-| Static IR drop | 2% at 1.25x peak power | not run | |
-| Hold buffers | under 10% partition, 8% top | not run | |
+| Partition outline | 1.6:1 at 53% | 1.600 at 54.3% | `partition_route` |
+| Partition size | about 17,000 instances (estimate) | 38,872 placed cells | `partition_route` (open) |
+| Partition setup, slow, all modes | closed | -0.171 ns, one endpoint | `partition_route` (open) |
+| Partition hold, fast, all modes | closed | +0.019 ns | `partition_route` |
+| Partition slew and capacitance | Liberty and SDC limits | 140 slew and 65 capacitance pins over | `partition_route` (open) |
+| Partition static IR drop, workload | 1.0% of the 2% budget | 0.062% | `partition_route` |
+| Partition hold buffers | under 10% of cell area | 3.07% | own check `hold-buffers` |
+| Partition DRC, LVS, antennas | clean | clean | `partition_route` |
+| Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
+| Top global route | no overflow (review B1, B2, P6) | 0 | `top_groute_tracks` |
+| Top setup and hold, all modes | closed | not signed off; after the tree only the 16 `scan_out` ports miss (-3.589 ns at global route), worst functional path +0.09 ns | `top_route` (open) |
+| Top static IR drop | 0.6% of the 2% budget | not run on a routed top; a global-route probe shows a VDD fault in the spine's outer rows | `top_route` (open) |
+| Top hold buffers | under 8% of cell area | 863 buffers after the tree; share not measured on a final database | `top_route` |
+| Top size | 19,000 cells (limit) | 18,489 synthesized, 28,686 at global route | `top_route` |
+| Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
+| Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 108,490 bits of 16 chains, no mismatch (top after its tree) | `make scan-shift` |
 
-The figures come from the runs in `runs/index.rst`, on the RTL and scripts of
-commit `f01b189`. Each run record names its stage and quotes its reports.
+The figures come from the runs in `runs/index.rst` on the scripts of commit `354f9fb`.
+Each run record names its stage and quotes its reports. The whole sign-off
+runs are quoted in `runs/excerpts/`.
 
 ## Tools
 
@@ -71,34 +79,50 @@ off.
 ## Building and testing
 
     make ci                 # the test command: what CI runs on every landing
-    make part-place         # partition: synthesis, scan replacement, floorplan, grid, placement
-    make part-timing        # placed timing report of the partition
-    make top-place          # top: synthesis, floorplan, grid, placement on the partition's views
+    make part-final         # partition: synthesis to GDS, ECO included (build/cal_partition/6_final.*)
+    make top-final          # top on the partition's views, synthesis to GDS (build/grysbok_cal/6_final.*)
+    make signoff            # both levels from the sources to GDS, both sign-off runs and the own checks
+    make scan-shift         # scan shift simulation of the final netlists through all 16 chains
+    make netlist-xcheck NETLIST=final   # four-state check of the control outputs after reset (Icarus)
+    make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and one injected fault
+    make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop
     bash tests/run_units.sh # model tests and unit benches
 
 `make ci` runs `signoff lock`, the unit benches, `signoff run --only
-lock,design,bench,mutants` on the block, the partition flow through placement,
-`signoff run --early` on the placed partition and on the synthesized top, and
-the floorplan check, and ends with a line `ci: N passed, N failed`. On a clean
-checkout it takes about 14 minutes, half of it in the mutant check.
+lock,design,bench,mutants` and `--only lock,design,coverage` on the block, the
+partition flow through placement with its constraint and floorplan checks,
+and `signoff run --early` on the placed partition and on the synthesized top.
+It ends with a line `ci: N passed, N failed`, and on a clean checkout takes
+about 15 minutes.
 
-Build results go to `build/`, which may be a link to a cache folder. Stages
-rerun when the content of their inputs changes.
+`make signoff` takes several hours and runs outside CI. Its failures are the
+next work. Build results go to `build/`, which may be a link to a cache
+folder. Stages rerun when the content of their inputs changes. The partition's
+stages run at 8 threads and the top's at 6, because results depend on the
+thread count.
 
 ## Open items
 
-The items below are known misses or work not yet done. The sign-off misses are
-listed in `signoff/pending`, the testbench's in `tb/pending`.
+The sign-off misses are listed in `signoff/pending` with their figures. In
+short:
 
 - The partition is about twice the planned 17,000 instances. The solver is
   22,500 cells of it.
-- Scan stitching, clock trees, routing, GDS and the whole sign-off run have
-  not been done.
-- The partition's port hold at the SRAM write pins needs hold buffers after
-  the clock tree.
-- The top's global route overflows in the trunks (review findings B1, B2 and
-  P6 open).
-- Scan inputs (SCD, SCE) of the partition's flops stay unconstrained until the
-  chains are stitched; the constraint check of `make part-check` excludes them
-  by name and fails on any other unconstrained endpoint.
-- Ten mutants survive (listed in `tb/README.rst`); both mutant bars are met.
+- The partition's sequencer, register block and BIST engine are placed north
+  of the upper accumulator SRAM row, so their nets to the SRAM control pins
+  cross it. They cause the partition's remaining setup, slew, capacitance and
+  clock-slew misses. Placement regions beside the SRAM pins are the next fix.
+- Synthesis re-encodes two state machines and renames two register arrays, so
+  the check of the final partition netlist against the RTL fails for 201
+  registers, while equivalence with the synthesized netlist and the gate-level
+  bench pass. The RTL change that follows is named in the specification.
+- The four-state RTL run of `netlist-xcheck` uses a patched copy of five
+  statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
+  the netlist runs need no patch.
+- The top's antenna round rerouted the whole top and stopped with DRT-0206;
+  the route stage now keeps the clean route first. The top's final database,
+  GDS, whole sign-off run, flat timing and shift IR check follow from it.
+- The top's grid misses the VDD rails of the spine's outermost rows, and its
+  scan port budgets count from the phase flops (`at_mean_arrival clk_core`),
+  which puts `scan_out` 2.9 to 3.6 ns short (`runs/top_route.rst`).
+- Mutant survivors are listed in `tb/README.rst`.
