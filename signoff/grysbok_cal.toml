@@ -1,5 +1,8 @@
 include = "signoff/grysbok_cal.limits.toml"
 design = "design.json"
+# The top is four partitions and their SRAMs flat: the decks and the flat timing take longer than the
+# command's default time-outs allow a block.
+patience = 3
 
 [files]
 synth = "build/grysbok_cal/1_synth.v"
@@ -64,6 +67,42 @@ sdc = ["constraints/grysbok_cal/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/grysbok_cal/bist.sdc"]
+
+# Scan flops replace the synthesised ones at the floorplan, and the chains are stitched after placement, into
+# the partitions' scan inputs too.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the synthesised flops after synthesis, and the chains are stitched after placement"
+
+# Crossings between clk_core, clk_ring and tck (integration notes, clock domains and resets). The request and
+# acknowledge toggles cross in two-flop synchronisers; the words that they announce are held until the
+# synchronised toggle is seen, and are taken under its enable.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_seq.mbist_status_toggle", "u_bridge_core.acknowledge_toggle", "u_bridge_ring.request_toggle",
+        "u_ring_node.reg_read_ack", "u_tap.mbist_start_toggle", "u_tap.mbist_status_ack", "u_tap.reg_read_request"]
+reason = "four-phase toggle handshakes between the core, ring and TAP domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n", "trst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous assertion, synchronised release in each domain that the reset reaches"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_seq.mbist_status", "u_ring_node.reg_read_data", "u_tap.reg_read_address",
+        "u_bridge_core.acknowledge_rdata", "u_bridge_ring.request_wdata", "u_bridge_ring.request_write",
+        "u_bridge_ring.request_address", "u_tap.control"]
+reason = "held words, taken under the enable that the synchronised toggle of their handshake gives"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.dr"]
+to = ["u_part*.scan_in"]
+reason = "scan path from the TAP-domain head of a chain into a partition segment; the partition reads it only while scan_en shifts, and shift mode times it on the shift clocks"
 
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).

@@ -38,28 +38,9 @@ if {$violations > 0} {
   error "droute: $violations routing violations remain"
 }
 
-# The clean route is kept before antennas are repaired. The second routing pass of an antenna round
-# reroutes the whole top (an hour on six threads), and on this design it once stopped with DRT-0206,
-# broken connectivity on 233 nets, which left no routed database at all.
+# Antennas are repaired in a stage of its own (antenna.tcl) as an ECO on this database. Repair inside this
+# session reran the whole route (an hour on six threads) and once stopped with DRT-0206, broken connectivity
+# on 233 nets, which left no routed database at all.
 write_db $result_dir/7_route.odb
 set antennas [check_antennas -report_file $report_dir/7_antenna.rpt]
 puts "droute: clean route with $antennas antenna nets"
-if {$antennas > 0} {
-  remove_fillers
-  repair_antennas -ratio_margin 10
-  join_regions
-  detailed_placement -max_displacement {1000 200}
-  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement -verbose
-  set antenna_report $report_dir/7_route_antenna_drc.rpt
-  if {[catch {detailed_route -output_drc $antenna_report -save_guide_updates -verbose 1} message]} {
-    puts "droute: the antenna round stopped ($message), 7_route.odb keeps the clean route with $antennas antenna nets"
-  } elseif {[route_violations $antenna_report] > 0 || ![design_is_routed]} {
-    puts "droute: the antenna round left violations, 7_route.odb keeps the clean route with $antennas antenna nets"
-  } else {
-    set antennas [check_antennas -report_file $report_dir/7_antenna.rpt]
-    write_db $result_dir/7_route.odb
-    puts "droute: antenna round routed clean, $antennas antenna nets left"
-  }
-}

@@ -18,7 +18,7 @@ define top_stage
 	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-final
 
 # one corner a session
 top-views: $(TOP_VIEW_FILES)
@@ -87,6 +87,15 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/6_groute.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/droute.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,flow/grysbok_cal/droute.tcl,7_route)
+
+# Antenna repair as an ECO on the clean route. It is not part of the hand-off: its reroute did not converge
+# (12,000 violations after five iterations, against 776 in the first route), so the hand-off takes the clean
+# route with its antenna nets (runs/top_final).
+top-antenna: $(TOP_DIR)/7_antenna.odb
+$(TOP_DIR)/stamps/antenna: $(TOP_DIR)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/antenna.tcl flow/scripts/eco.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
+	$(call top_stage,flow/grysbok_cal/antenna.tcl,7_antenna)
 
 # hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
