@@ -78,8 +78,9 @@ Ordinary operation
        the pin.
      - minor
      - The falling-edge ``tdo`` flop beside the pin in the south trunk.
-     - sign-off timing of ``tdo`` in ``func`` and ``bist``
-     - open
+     - sign-off timing of ``tdo`` in ``func`` and ``bist`` (run ``top_final``:
+       +1.433 ns setup at slow, +25.2 ns hold at fast)
+     - passed
    * - O7
      - The Jones SRAM in MX faced the partition edge, because the macro's pins
        are on its lower edge.
@@ -139,7 +140,9 @@ Budgets
      - A TopMetal2 mesh in both directions, joined by TopVia2 to each
        partition strap it crosses, TopMetal1 straps in the spine and trunks,
        and strap widths from the measured power.
-     - top static IR drop from the six taps per rail, in both workloads
+     - top static IR drop from the six taps per rail, in both workloads (run
+       ``top_final``: VDD 6.04% in the workload and 19.60% in shift, at the
+       spine's outermost rows, whose VDD rails no strap reaches; VSS 0.25%)
      - open
    * - B5
      - The Jones SRAM orientation of O7, found from the pin positions in the

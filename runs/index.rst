@@ -150,3 +150,23 @@ cell area without the macros.
      - n/a
      - n/a
      - n/a
+   * - :doc:`partition_route` (third whole sign-off, same database)
+     - cal_partition
+     - GDS
+     - 38,872
+     - -0.171
+     - -0.171
+     - +0.019
+     - 0
+     - 0 (sign-off drc)
+     - 531,458
+   * - :doc:`top_final` (route, then whole sign-off)
+     - grysbok_cal
+     - GDS
+     - 28,682
+     - -4.012
+     - see record
+     - -3.278
+     - 89 (global route), 0 after detailed route
+     - TOP_DRC
+     - 545,791

@@ -121,3 +121,14 @@ Die                          1911.36 x 1194.48 um
 ============================ ==========
 
 .. image:: images/cal_partition_route.png
+
+Third whole sign-off run
+------------------------
+
+``signoff run signoff/cal_partition.toml -j 3 --record`` on the same final
+database, with the bench checks added after the second run
+(``runs/excerpts/cal_partition_signoff_2.txt``). Every figure equals the second
+run's, and ``runs/signoff.csv`` is unchanged. Mutants now pass: 26 of 30 (86.7%,
+3 proved equivalent, 1 set aside) and 15 of 20 in control logic (75%). The
+check failed only on its pending row, which no longer had a miss under it, and
+the row was removed. The open items are those of the second run.

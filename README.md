@@ -19,12 +19,18 @@ the solver north of them, and every port on the east edge.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `416a38d`. The
-partition has been taken through scan, clock tree, routing, an ECO and GDS,
-and has had two whole `signoff run`s. The top is stitched, has its clock tree
-and was detailed-routed to zero violations once, but its antenna round stopped
-the router, so it has no final database, GDS or sign-off run yet. Every miss
+The design is not signed off. The RTL is frozen at commit `416a38d`. Both
+levels have been taken through scan, clock tree, detailed routing and GDS, and
+both have had a whole `signoff run`: the partition three times (two on its
+final database), the top once (run `top_final`). The top's antenna repair did
+not converge, so its GDS is the clean route with 459 antenna nets. Every miss
 stands in `signoff/pending` with its figure.
+
+![routed top](runs/images/grysbok_cal_final.png)
+
+Final top (run `top_final`, colours by unit, partitions grey): the vector
+dealer, beam pipeline and weight merge in the spine and the trunks between the
+four partitions.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,16 +47,18 @@ stands in `signoff/pending` with its figure.
 | Partition DRC, LVS, antennas | clean | clean | `partition_route` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 0 | `top_groute_tracks` |
-| Top setup and hold, all modes | closed | not signed off; after the tree only the 16 `scan_out` ports miss (-3.589 ns at global route), worst functional path +0.09 ns | `top_route` (open) |
-| Top static IR drop | 0.6% of the 2% budget | not run on a routed top; a global-route probe shows a VDD fault in the spine's outer rows | `top_route` (open) |
-| Top hold buffers | under 8% of cell area | 863 buffers after the tree; share not measured on a final database | `top_route` |
-| Top size | 19,000 cells (limit) | 18,489 synthesized, 28,686 at global route | `top_route` |
+| Top setup and hold, all modes | closed | 202 functional setup endpoints in the weight merge at -2.300 ns (global route read +0.09 ns); scan port budgets -4.012 ns setup and -3.278 ns hold; recovery -0.591 ns on 13 registers | `top_final` (open) |
+| Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
+| Top static IR drop | 0.6% of the 2% budget | VDD 6.04% (workload) and 19.60% (shift), at the spine's outermost rows; VSS 0.25% | `top_final` (open) |
+| Top hold buffers | under 8% of cell area | 2.58% | own check `hold-buffers` |
+| Top size | 19,000 cells (limit) | 18,489 synthesized, 28,682 final (4,378 ties, 406 diodes) | `top_final` |
+| Top DRC, LVS, antennas | clean | LVS clean, routing clean, 459 antenna nets; DRC see `top_final` | `top_final` (open) |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants` |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 108,490 bits of 16 chains, no mismatch (top after its tree) | `make scan-shift` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 108,490 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_final` |
 
-The figures come from the runs in `runs/index.rst` on the scripts of commit `354f9fb`.
+The figures come from the runs in `runs/index.rst`; the top's from run `top_final` on the scripts of commit `6b1e17d`.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -98,7 +106,7 @@ about 15 minutes.
 `make signoff` takes several hours and runs outside CI. Its failures are the
 next work. Build results go to `build/`, which may be a link to a cache
 folder. Stages rerun when the content of their inputs changes. The partition's
-stages run at 8 threads and the top's at 6, because results depend on the
+stages run at 8 threads and the top's at 12, because results depend on the
 thread count.
 
 ## Open items
@@ -119,10 +127,22 @@ short:
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
-- The top's antenna round rerouted the whole top and stopped with DRT-0206;
-  the route stage now keeps the clean route first. The top's final database,
-  GDS, whole sign-off run, flat timing and shift IR check follow from it.
-- The top's grid misses the VDD rails of the spine's outermost rows, and its
-  scan port budgets count from the phase flops (`at_mean_arrival clk_core`),
-  which puts `scan_out` 2.9 to 3.6 ns short (`runs/top_route.rst`).
+- The top's antenna repair (`make top-antenna`, an ECO that puts 839 diodes at
+  the pins within half of a limit) made the router start again from the whole
+  top, and it converged far slower than the first route; it was stopped. The
+  hand-off keeps the clean route with 459 antenna nets.
+- The top's functional setup misses in the weight merge appeared only on the
+  extracted layout; a timing ECO on the routed top is the next step there.
+- The top's grid misses the VDD rails of the spine's outermost rows, which
+  gives 6% of VDD drop in the workload and 19.6% in shift. Its scan port
+  budgets count from the phase flops (`at_mean_arrival clk_core`), which puts
+  `scan_out` and `scan_in` 3 to 4 ns out (`runs/top_final.rst`).
+- The gate-level bench fails from random starts, and the same bench on the RTL
+  fails from some seeds too: a partition whose reset flop starts at 0 sees no
+  reset edge, and its gated front-clock flops keep their random start. Opening
+  the partitions' clock gates during reset is the RTL change that follows
+  (`signoff/pending`, `grysbok_cal:gatesim`).
+- `signoff` compares the partitions' scan inputs, which chain stitching
+  rewires, as macro inputs: two pending rows start with `tool:`, and the scan
+  shift simulation of the final netlists stands in for them.
 - Mutant survivors are listed in `tb/README.rst`.
