@@ -672,3 +672,10 @@ because synthesis re-encodes the state machines of the BIST engine and the
 sequencer and renames the accumulator arrays of the normal-matrix accumulator
 and the term engine. The state registers will keep their written encoding and
 the arrays become packed vectors.
+
+A second is needed from the gate-level bench (``signoff run``'s gatesim on the
+top, runs from random starts). A partition's reset comes from a top register,
+and while it is low the partition's gated clocks are closed, so in simulation a
+reset that starts low gives the flops behind the front-clock gate neither a
+reset edge nor a clock edge, and the sampler keeps a random ``sample_valid``.
+The partitions' clock gates will be open while their reset is low.

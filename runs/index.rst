@@ -168,5 +168,5 @@ cell area without the macros.
      - see record
      - -3.278
      - 89 (global route), 0 after detailed route
-     - TOP_DRC
+     - drc still running at this record
      - 545,791

@@ -98,6 +98,14 @@ were stopped within minutes, once the configuration was seen to lack the top's
 ``[[crossing]]`` entries and its ``[[inserted]]`` scan entry; both were added
 before this run.
 
+The run was not finished when this record was written: its ``drc`` check had
+run for more than three hours, and ``levels``, ``goals``, ``faults`` and
+``record`` come after it, so the run has no verdict and wrote nothing to
+``runs/signoff.csv`` yet. Of the deck's passes, the logs of the five extra rule
+sets that ended each say 0 errors (the longest took 9,369 s); the front, back
+and wells passes ended; one extra rule set was still running after 189 minutes
+on one thread. The check's own verdict is not known.
+
 Passed: lock, design, size, structure, crossings, placement, bench, grid,
 coverage, parasitics, routing, power, macros, corners, constrained,
 exceptions, sdc, lvs and mutants. The misses, each a row of
