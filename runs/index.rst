@@ -168,5 +168,5 @@ cell area without the macros.
      - see record
      - -3.278
      - 89 (global route), 0 after detailed route
-     - drc still running at this record
+     - 0 (sign-off drc, main rule sets; extra sets not run)
      - 545,791

@@ -16,3 +16,22 @@ cal_partition,setup_slack_ns,-0.17134
 cal_partition,synth_cells,31886
 cal_partition,timed_endpoints,31029
 cal_partition,wire_length_um,2.31377e+06
+grysbok_cal,bench_correlator_lanes,2
+grysbok_cal,bench_integration_end_ns,70706
+grysbok_cal,bench_integration_start_ns,7386
+grysbok_cal,bench_inversion_cycles,25
+grysbok_cal,bench_vector_step_cycles,57
+grysbok_cal,cell_area_um2,548001
+grysbok_cal,core_area_um2,1.13139e+07
+grysbok_cal,die_area_um2,1.13451e+07
+grysbok_cal,excepted_endpoints,1184
+grysbok_cal,exceptions,21
+grysbok_cal,hold_slack_ns,-3.27758
+grysbok_cal,max_delays_ns,8.68
+grysbok_cal,period_ns,8.68
+grysbok_cal,power_mw,175.701
+grysbok_cal,setup_slack_ns,-4.01245
+grysbok_cal,synth_cells,18489
+grysbok_cal,timed_endpoints,48296
+grysbok_cal,vector_step_excess,1
+grysbok_cal,wire_length_um,4.3581e+06

@@ -98,17 +98,25 @@ were stopped within minutes, once the configuration was seen to lack the top's
 ``[[crossing]]`` entries and its ``[[inserted]]`` scan entry; both were added
 before this run.
 
-The run was not finished when this record was written: its ``drc`` check had
-run for more than three hours, and ``levels``, ``goals``, ``faults`` and
-``record`` come after it, so the run has no verdict and wrote nothing to
-``runs/signoff.csv`` yet. Of the deck's passes, the logs of the five extra rule
-sets that ended each say 0 errors (the longest took 9,369 s); the front, back
-and wells passes ended; one extra rule set was still running after 189 minutes
-on one thread. The check's own verdict is not known.
+That first run did not finish: its ``drc`` check had run for more than three
+hours when the end of its session stopped it. Of the deck's passes, the logs
+of the five extra rule sets that ended each said 0 errors (the longest took
+9,369 s); the front, back and wells passes ended; one extra rule set was still
+running after 3.7 hours on one thread, and its log was empty.
+
+The same run was then repeated on the same hand-off with
+``decks.extra_rules = false`` in ``signoff/grysbok_cal.toml``: the kit's extra
+rule sets are left out, as a release leaves them out in a design of over
+10,000 cells (the top has 28,682). It ended in about 31 minutes with
+``SIGNOFF OPEN``, ``drc`` passing on the main rule sets (front, back, wells;
+its last check ended 1,875 s into the run) and its figures written to ``runs/signoff.csv``
+(``runs/excerpts/grysbok_cal_signoff_2.txt``). Every other check gave the same
+items and figures as in the first run. ``signoff/pending`` keeps the extra rule
+sets as an open row of the project's own (``top_drc_extra``).
 
 Passed: lock, design, size, structure, crossings, placement, bench, grid,
 coverage, parasitics, routing, power, macros, corners, constrained,
-exceptions, sdc, lvs and mutants. The misses, each a row of
+exceptions, sdc, lvs, mutants, drc (main rule sets) and goals. The misses, each a row of
 ``signoff/pending``:
 
 - antenna: the 459 nets of the clean route.

@@ -4,6 +4,12 @@ design = "design.json"
 # command's default time-outs allow a block.
 patience = 3
 
+# The kit's extra DRC rule sets are left out at the top, as a release leaves them out over 10,000 cells
+# (the top has about 28,700). In the top's first whole run five of the six extra sets ended with 0 errors and
+# the sixth had not ended after 3.7 hours on one thread (runs/top_final).
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/grysbok_cal/1_synth.v"
 odb = "build/grysbok_cal/6_final.odb"

@@ -22,8 +22,10 @@ the solver north of them, and every port on the east edge.
 The design is not signed off. The RTL is frozen at commit `416a38d`. Both
 levels have been taken through scan, clock tree, detailed routing and GDS. The
 partition has had three whole `signoff run`s (two on its final database). The
-top's first whole run (run `top_final`) had finished every check but `drc`
-when this was written; its DRC deck was still running. The top's antenna
+top has had a whole run (run `top_final`) that ended `SIGNOFF OPEN`, with the
+kit's extra DRC rule sets left out as a release leaves them out over 10,000
+cells; an earlier run with them was stopped after 3.7 hours in one of those
+sets (see `signoff/pending`, row `top_drc_extra`). The top's antenna
 repair did not converge, so its GDS is the clean route with 459 antenna nets. Every miss
 stands in `signoff/pending` with its figure.
 
@@ -53,7 +55,7 @@ four partitions.
 | Top static IR drop | 0.6% of the 2% budget | VDD 6.04% (workload) and 19.60% (shift), at the spine's outermost rows; VSS 0.25% | `top_final` (open) |
 | Top hold buffers | under 8% of cell area | 2.58% | own check `hold-buffers` |
 | Top size | 19,000 cells (limit) | 18,489 synthesized, 28,682 final (4,378 ties, 406 diodes) | `top_final` |
-| Top DRC, LVS, antennas | clean | LVS clean, routing clean, 459 antenna nets; the kit's DRC deck was still running when this was written (over three hours) | `top_final` (open) |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 459 antenna nets | `top_final` (open) |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants` |
@@ -147,3 +149,10 @@ short:
   rewires, as macro inputs: two pending rows start with `tool:`, and the scan
   shift simulation of the final netlists stands in for them.
 - Mutant survivors are listed in `tb/README.rst`.
+- Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
+  false`, as at a release over 10,000 cells). With them the top's first whole
+  run spent over three hours in `drc`, five of the six sets ended with 0
+  errors, and the sixth had not ended after 3.7 hours on one thread when the
+  session's end stopped it (`signoff/pending`, row `top_drc_extra`).
+- Not run: the kit's stricter antenna deck on the top's GDS, which would show
+  the antennas at the partitions' edges that `signoff` does not see.
