@@ -170,3 +170,7 @@ cell area without the macros.
      - 89 (global route), 0 after detailed route
      - 0 (sign-off drc, main rule sets; extra sets not run)
      - 545,791
+
+In progress: :doc:`top_rebuild` (calibrated wire estimates, spine edge rows,
+scan port budgets, long-net diodes), stopped in detailed route by the end of
+its session; no sign-off figures yet.

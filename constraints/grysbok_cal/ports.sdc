@@ -7,7 +7,6 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival $core_clock]
 set ring_outside [at_mean_arrival $ring_clock]
 set tap_outside [at_mean_arrival $tap_clock]
-set test_outside [at_mean_arrival clk_core]
 
 proc block_inputs {ports outside latest} {
   set_input_delay {*}$outside -max $latest $ports
@@ -45,6 +44,17 @@ if {$mode in {shift capture}} {
   block_outputs [get_ports {tdo tdo_oe}] $tap_outside $tap_latest
 }
 
-# scan, on the test clock
-block_inputs [get_ports {scan_en scan_in[*]}] $test_outside 2.0
-block_outputs [get_ports {scan_out[*]}] $test_outside 2.0
+# Scan counts from the clocks of the chains' ends: a chain starts in the top group and ends in a segment of
+# one partition, whose four chains leave on scan_out[4k] to scan_out[4k+3]. (The budgets counted from the
+# shift clock generator's own flops on clk_core in the first whole run, some 6 ns ahead of the chains' ends.)
+block_inputs [get_ports {scan_en scan_in[*]}] $core_outside 2.0
+foreach k {0 1 2 3} {
+  if {$mode eq "shift"} {
+    set part_clock clk_shift_p$k
+  } else {
+    set part_clock clk_gate_p$k
+  }
+  set first [expr {4 * $k}]
+  block_outputs [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]" \
+    "scan_out\[[expr {$first + 2}]\]" "scan_out\[[expr {$first + 3}]\]"]] [at_mean_arrival $part_clock] 2.0
+}

@@ -157,6 +157,57 @@ foreach k {0 1 2 3} {
 }
 puts "cts: delay buffers after the shift gates: $chains"
 report_offsets
+
+# In test_mode the ring and TAP flops take the top group's clock through their muxes, which sit at the head of
+# their own short trees: in the first whole run they were about 2.2 ns ahead of the top's registers in shift and
+# capture, and the TAP's tdo flop broke the port skew limit (runs/top_final). A buffer chain ahead of the muxes'
+# test inputs delays both. The flow times with test_mode low, so a flop's test-mode arrival is taken as the
+# arrival at its mux's test input plus its functional tree's mean latency behind the mux.
+set test_muxes {tck {u_tck_clock_mux/u_mux tck} ring {u_ring_clock_mux/u_mux clk_ring}}
+proc test_mux_offset {corner} {
+  set estimates {}
+  dict for {name mux} $::test_muxes {
+    lassign $mux inst clock
+    set behind [expr {[mean_clock_arrival $clock $corner] * 1e-9 - [pin_arrival $inst/A0 $clock $corner]}]
+    lappend estimates [expr {[pin_arrival $inst/A1 clk_gate_top $corner] + $behind}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$estimates] / double([llength $estimates])}]
+  return [expr {[mean_clock_arrival clk_gate_top $corner] * 1e-9 - $mean}]
+}
+
+proc lengthen_test_chain {index} {
+  set loads [lmap {name mux} $::test_muxes {format %s/A1 [lindex $mux 0]}]
+  set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[[ord::get_db_block] findInst [lindex [dict get $::test_muxes tck] 0]] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [get_pins $loads] -buffer_name clkdelay_test_$index \
+    -net_name clkdelay_test_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  estimate_parasitics -placement
+}
+
+proc balance_test_chain {} {
+  set count 0
+  set step 0.0
+  set offset [test_mux_offset slow]
+  puts [format "cts: ring and TAP flops ahead of the top's registers in test_mode at the slow corner: %.3f ns" \
+    [expr {$offset * 1e9}]]
+  while {$offset > $step / 2.0} {
+    lengthen_test_chain $count
+    incr count
+    set next [test_mux_offset slow]
+    if {$offset - $next > 0.0} {
+      set step [expr {$offset - $next}]
+    }
+    set offset $next
+    if {$count > 60} {
+      error "cts: the chain ahead of the clock muxes' test inputs does not converge"
+    }
+  }
+  puts [format "cts: %d delay buffers ahead of the clock muxes' test inputs; offset now %.3f ns slow, %.3f ns fast" \
+    $count [expr {$offset * 1e9}] [expr {[test_mux_offset fast] * 1e9}]]
+  return $count
+}
+balance_test_chain
 join_regions
 detailed_placement -max_displacement {1000 200}
 global_connect

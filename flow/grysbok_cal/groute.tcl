@@ -29,6 +29,77 @@ foreach partition [partition_insts] {
   }
 }
 puts "groute: $diodes diodes at gates driven by the partitions"
+
+# Long nets: the first clean route left 459 nets over an antenna ratio (worst 406 against 200), and its
+# repair as an ECO made the router start again from the whole top. Of the failing nets found in the global
+# route's database, 89% spanned over 300 um, and such nets have about 5,800 gate inputs. Each of those
+# inputs gets a diode beside it before routing, as the partition-driven gates do.
+set span_limit 300.0
+sta::worst_slack_cmd max
+set dbu [$block getDbUnitsPerMicron]
+set long_nets 0
+set long_diodes 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+  set xs {}
+  set ys {}
+  set sinks {}
+  set partition_driven 0
+  set clock_net 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [regexp {(^|/)(clk|delaybuf)} [$inst getName]]} {
+      set clock_net 1
+    }
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      lassign [$inst getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+    if {[[$inst getMaster] isBlock]} {
+      if {[$iterm isOutputSignal]} {
+        set partition_driven 1
+      }
+    } elseif {[$iterm isInputSignal] && [[$inst getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend sinks $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {$clock_net || $partition_driven || [llength $xs] < 2 || [llength $sinks] == 0} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span < $span_limit} continue
+  # clock nets, which the timer knows once the tree is built, get none
+  foreach sink $sinks {
+    # the database escapes some names' brackets and not others
+    set name [string map {\\ ""} "[[$sink getInst] getName]/[[$sink getMTerm] getName]"]
+    set name [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "groute: no timer pin for [[$sink getInst] getName]/[[$sink getMTerm] getName]"
+    }
+    if {[sta::is_clock [lindex $pin 0]]} {
+      set clock_net 1
+      break
+    }
+  }
+  if {$clock_net} continue
+  incr long_nets
+  foreach sink $sinks {
+    set diode [odb::dbInst_create $block $diode_master "long_net_diode_$long_diodes"]
+    lassign [[$sink getInst] getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr long_diodes
+  }
+}
+puts "groute: $long_diodes diodes at the gate inputs of $long_nets nets that span over $span_limit um"
 join_regions
 detailed_placement -max_displacement {1000 200}
 global_connect

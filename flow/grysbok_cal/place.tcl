@@ -35,6 +35,8 @@ repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 global_connect
 write_db $result_dir/4_2_repair.odb
 
+move_off_partitions
+
 # The legaliser keeps cells of no group out of every region, so repair buffers and ties that landed in a
 # region join its group.
 set block [ord::get_db_block]

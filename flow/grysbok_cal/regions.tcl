@@ -1,6 +1,7 @@
 # The legaliser keeps cells of no group out of every region, so repair and clock buffers, ties and diodes
 # that landed in a region join its group.
 proc join_regions {} {
+  move_off_partitions
   set block [ord::get_db_block]
   set joined 0
   foreach inst [$block getInsts] {

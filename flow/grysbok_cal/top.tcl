@@ -12,7 +12,31 @@ proc open_top_stage {odb {clock_tree_built 0}} {
   read_db $odb
   set ::clock_tree_built $clock_tree_built
   source $::platform_dir/setRC.tcl
+  scale_signal_rc $::estimate_rc_scale
   read_sdc constraints/grysbok_cal/flow.sdc
+}
+
+# The kit's wire values estimate the top's long nets low: on the first routed top, extraction at the slow
+# corner gave a median of 1.33 to 1.38 times the placement estimate's wire capacitance on nets of over 30 fF
+# (runs/top_final), and repair left fanout buffers that broke the load and slew limits after routing. The
+# estimates for signals (per layer and for placement) are scaled by that much; clock wires keep the kit's.
+set estimate_rc_scale 1.4
+proc scale_signal_rc {scale} {
+  set file [open $::platform_dir/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+      set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr scaled
+    }
+  }
+  close $file
+  if {$scaled != 6} {
+    error "scale_signal_rc: $scaled of the kit's six signal wire values found"
+  }
 }
 
 # the partitions, found by master
@@ -24,4 +48,50 @@ proc partition_insts {} {
     }
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# Repair can put a buffer over a partition, where no row lies. On the first rebuild with scaled wire
+# estimates, one such buffer lay 270 um inside a partition, and the nearest free site outside every region
+# was beyond the legaliser's reach (DPL-0036). Cells over a partition move to just outside its nearest edge
+# that faces the core, before they join a region and are legalised.
+proc move_off_partitions {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set margin [expr {round(2.0 * $dbu)}]
+  set boxes [lmap inst [partition_insts] {$inst getBBox}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      set options {}
+      if {[$box xMin] > [$core xMin]} {
+        lappend options [list [expr {$x - [$box xMin] + $width + $margin}] [expr {[$box xMin] - $width - $margin}] $y]
+      }
+      if {[$box xMax] < [$core xMax]} {
+        lappend options [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y]
+      }
+      if {[$box yMin] > [$core yMin]} {
+        lappend options [list [expr {$y - [$box yMin] + $height + $margin}] $x [expr {[$box yMin] - $height - $margin}]]
+      }
+      if {[$box yMax] < [$core yMax]} {
+        lappend options [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]
+      }
+      lassign [lindex [lsort -integer -index 0 $options] 0] distance new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  puts "move_off_partitions: $moved cells moved off the partitions"
+  return $moved
 }
