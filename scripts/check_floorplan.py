@@ -87,9 +87,12 @@ def check_outline(block, targets, failures):
             continue
         cell_area += master.getWidth() * master.getHeight() / dbu / dbu
     utilization = 100.0 * cell_area / core_area
-    low = outline["utilization_pct"] - outline["utilization_tolerance_pct"]
-    high = outline["utilization_pct"] + outline["utilization_tolerance_pct"]
-    text = f"utilization {utilization:.1f}% (target {low:.0f} to {high:.0f}%)"
+    routed = any(net.getWire() is not None for net in block.getNets())
+    stage = "final" if routed else "placed"
+    target = outline["utilization_pct"] if routed else outline["placed_utilization_pct"]
+    low = target - outline["utilization_tolerance_pct"]
+    high = target + outline["utilization_tolerance_pct"]
+    text = f"utilization {utilization:.1f}% of the {stage} layout (target {low:.1f} to {high:.1f}%)"
     if utilization < low or utilization > high:
         fail(failures, text)
     else:

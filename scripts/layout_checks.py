@@ -13,7 +13,7 @@ KIT_LEFS = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_std
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 UTILIZATION_PCT = 53.0
-UTILIZATION_TOLERANCE_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 
 # plain channels between partitions
 CHANNEL_MAX_UM = 40.0

@@ -1,7 +1,7 @@
 # grysbok_cal: the block, with four cal_partition instances
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 19000                  # the top's own cells: twice the estimate of 9,500
+cells = 37000                  # twice the planned 18,500 top cells of the first synthesis (estimate 9,500)
 
 [limits]
 ir_drop_pct = 0.6              # 2% at 1.25x power is 1.6% at 1x, shared 0.6% top and 1.0% partition
@@ -109,3 +109,9 @@ max = 1.67
 [[goal]]
 figure = "bench_max_inversion_cycles"
 max = 28
+
+# outline at RTL freeze: two partition outlines at 52% to 54%, a 300 um trunk, a 322.9 um spine and two
+# 20 um port margins
+[[goal]]
+figure = "die_area_um2"
+max = 11800000
