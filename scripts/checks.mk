@@ -30,9 +30,9 @@ flat-timing:
 	python3 scripts/flat_timing.py --part $(PART_SIGNOFF) --top $(TOP_SIGNOFF) --out $(CHECK_DIR)/flat_timing \
 	  --jobs $(CHECK_JOBS) 2>&1 | tee $(CHECK_DIR)/flat_timing.log
 
-# The specification's 1.6:1 partition at 53% (cells and macros over the core). The outline is cut to whole
-# rows and sites, which moves the ratio by less than 0.003, so 0.01 is allowed. The core is fixed at the
-# floorplan while the clock tree and hold repair add cells, so utilization may lie 3 points either side.
+# The specification's 1.6:1 partition at 53% +- 1 point (cells and macros over the core of the final
+# layout). The outline is cut to whole rows and sites, which moves the ratio by less than 0.003, so 0.01 is
+# allowed.
 partition-shape:
 	@mkdir -p $(CHECK_DIR)
 	$(CHECK_ODB) partition-shape $(PART_FINAL_ODB) 2>&1 | tee $(CHECK_DIR)/partition_shape.log | grep -v '^\['
@@ -75,6 +75,7 @@ own-checks-bad:
 	  --part-spef tests/cases/checks/foreign_partition.spef --modes func --out $(BAD_DIR)/flat_timing,flat_timing,spef line); \
 	$(call expect_fail,python3 scripts/flat_timing.py --part $(BAD_DIR)/no_such_run --top $(TOP_SIGNOFF) \
 	  --out $(BAD_DIR)/flat_missing,flat_timing_missing,cannot run); \
+	$(call expect_fail,python3 scripts/flat_timing.py --check-log tests/cases/checks/flat_timing_session.log,flat_timing_log,unexpected timer line.*NULL); \
 	$(call expect_fail,$(CHECK_ODB) partition-shape tests/cases/checks/square_partition.def,partition_shape,aspect 1.0); \
 	$(call expect_fail,$(CHECK_ODB) channel-widths tests/cases/checks/wide_channels.def \
 	  --lef tests/cases/checks/partition_abstract.lef,channel_widths,u_part0-u_part1 plain channel 100); \

@@ -32,34 +32,64 @@ if {$::env(PART_SPEF) ne ""} {
 }
 
 # Drivers of loaded nets without parasitics. A net across a partition edge takes its two halves from two
-# files and counts as partly annotated, so only drivers with no parasitics at all are counted.
+# files and counts as partly annotated, so only drivers with no parasitics at all are counted. A net is
+# followed through the hierarchy, and it is loaded when it reaches a cell input or an output port.
 set unannotated {}
 if {$::env(TOP_SPEF) ne "" || $::env(PART_SPEF) ne ""} {
   set listing $::env(FLAT_REPORT).annotation
   report_parasitic_annotation -report_unannotated > $listing
   set stream [open $listing]
   set section ""
+  set listed ""
+  set names 0
   while {[gets $stream line] >= 0} {
-    if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partly]} {
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partly]} {
       set section [expr {$partly eq "" ? "none" : "partly"}]
+      if {$section eq "none"} {
+        set listed $count
+      }
       continue
     }
     set name [string trim $line]
     if {$section ne "none" || $name eq ""} {
       continue
     }
+    incr names
     set pin [get_pins -quiet $name]
     if {[llength $pin] != 1} {
       # a port, or a name that can't be looked up, counts as loaded
       lappend unannotated $name
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+
+    # The tree's dummy loads leave their outputs on no net, and the timer then gives the net as the
+    # string NULL, which get_pins and get_nets reject. Such a driver has no load.
+    set net [$pin net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loaded 0
+    set others [$net connected_pin_iterator]
+    while {[$others has_next]} {
+      set other [$others next]
+      set direction [get_property $other direction]
+      if {[get_property $other is_port]} {
+        if {$direction ne "input"} {
+          set loaded 1
+        }
+      } elseif {![get_property $other is_hierarchical] && $direction in {input bidirect}} {
+        set loaded 1
+      }
+    }
+    $others finish
+    if {$loaded} {
       lappend unannotated $name
     }
   }
   close $stream
+  if {$listed ne $names} {
+    error "flat_timing: $listing names $names unannotated drivers against its header's '$listed'"
+  }
 }
 
 # The mode's SDC reads the registers' mean clock arrival, which needs the built tree.
@@ -108,7 +138,9 @@ puts $report "UNANNOTATED [llength $unannotated] [lindex $unannotated 0]"
 close $report
 
 # the worst paths, for the record
+set paths $::env(FLAT_REPORT).paths
+file delete $paths
 foreach side $checks {
-  report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} -digits 3
+  report_checks -path_delay $side -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $paths
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $paths
