@@ -14,7 +14,7 @@ FORCE:
 PART_DIR = build/cal_partition
 PART_RTL = rtl/cal_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/partition/*.sv))
 PART_ORFS = $(PART_DIR)/orfs/results/ihp-sg13g2/cal_partition/base
-PART_FLOW = flow/scripts/kit.tcl constraints/common/derates.sdc \
+PART_FLOW = flow/scripts/kit.tcl flow/cal_partition/partition.tcl constraints/common/derates.sdc \
             $(addprefix constraints/cal_partition/,flow.sdc clock.sdc ports.sdc)
 
 # The partition's stages run at a fixed thread count, because results depend on it.
@@ -29,7 +29,7 @@ endef
 
 part-synth: $(PART_DIR)/1_synth.odb
 $(PART_DIR)/stamps/synth: FORCE
-	@$(STAMP) $@ $(PART_RTL) flow/cal_partition/config.mk
+	@$(STAMP) $@ $(PART_RTL) flow/cal_partition/config.mk flow/cal_partition/canonicalize.tcl
 $(PART_DIR)/1_synth.odb: $(PART_DIR)/stamps/synth
 	rm -rf $(PART_DIR)/orfs
 	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/cal_partition/config.mk WORK_HOME=$(PART_DIR)/orfs \
@@ -145,6 +145,7 @@ signoff:
 	bash scripts/signoff.sh
 
 include flow/grysbok_cal/top.mk
+include scripts/views.mk
 
 # netlist simulations, scan shift simulation and the project's own physical checks
 -include tests/netlist/netlist.mk

@@ -25,6 +25,7 @@ step() {
 step partition-flow make part-final
 step partition-signoff signoff run signoff/cal_partition.toml -j 8 --out build/signoff/cal_partition
 step top-flow make top-final
+step views make views
 step top-signoff signoff run signoff/grysbok_cal.toml -j 8 --out build/signoff/grysbok_cal
 step scan-shift make scan-shift
 step netlist-xcheck make netlist-xcheck NETLIST=final

@@ -10,7 +10,8 @@ proc extract_corners {spef_prefix} {
   extract_parasitics -ext_model_file $rules
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef ${spef_prefix}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  # adjust_rc scales the extracted values, not the last adjusted ones
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef ${spef_prefix}_fast.spef
 }
 
