@@ -30,6 +30,7 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export ABC_AREA = 1
 export SYNTH_REPEATABLE_BUILD = 1
+export SYNTH_CANONICALIZE_TCL = flow/cal_partition/canonicalize.tcl
 
 # routing, for the stages that follow synthesis
 export MIN_ROUTING_LAYER = Metal2

@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/cal_partition/partition.tcl
 source flow/scripts/clock_tree.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
@@ -6,7 +7,7 @@ file mkdir $report_dir
 open_stage $result_dir/5_3_place.odb constraints/cal_partition/flow.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked ahead of the registers, so
 # their clock pins are taken off until the register tree stands.
@@ -18,6 +19,8 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -repair_clock_nets
 attach_macro_clocks $sram_clocks
+split_clock_loads 8
+join_unit_regions
 detailed_placement
 check_clock_fanout 8
 
@@ -28,6 +31,7 @@ read_sdc constraints/cal_partition/flow.sdc
 repair_design
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations
+join_unit_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/cal_partition/partition.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
 file mkdir $report_dir
@@ -21,6 +22,7 @@ set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/8_antenna.rpt] > 0 && $antenna_rounds < 3} {
   remove_fillers
   repair_antennas -ratio_margin 10
+  join_unit_regions
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   check_placement -verbose

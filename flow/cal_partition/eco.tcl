@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/cal_partition/partition.tcl
 source flow/scripts/eco.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
@@ -6,7 +7,7 @@ file mkdir $report_dir
 open_stage $result_dir/8_route.odb constraints/cal_partition/flow.sdc 1
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # Global-route estimates left long routed nets under-driven: slew, capacitance and setup misses that only
 # the extracted layout shows. They are repaired here on extracted parasitics.
@@ -25,6 +26,7 @@ repair_design -slew_margin 30 -cap_margin 30
 read_corners $result_dir/9_eco_before
 repair_timing -setup -setup_margin 0.15 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+join_unit_regions
 detailed_placement
 check_placement -verbose
 destroy_changed_wires $before
@@ -39,6 +41,7 @@ set antenna_rounds 0
 while {[check_antennas -report_file $report_dir/9_eco_antenna.rpt] > 0 && $antenna_rounds < 3} {
   remove_fillers
   repair_antennas -ratio_margin 10
+  join_unit_regions
   detailed_placement
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect

@@ -20,11 +20,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline at 1.6:1, with cells and macros at 53% of the core once placed. Placement repair, port
-# buffers and the tie cells of unreset flops added 15% to the scan netlist's cell area, so the core is
-# sized for that.
+# Outline at 1.6:1, with cells and macros at 53% of the core in the final layout. Repair, port
+# buffers, the tie cells of unreset flops, hold buffers and diodes added 21% to the scan netlist's cell
+# area on the first routed partition (439,342 to 531,458 um2), so the core is sized for that.
 set utilization 0.53
-set repair_growth 1.15
+set repair_growth 1.21
 set aspect 1.6
 set site_width 0.48
 set row_height 3.78
@@ -81,10 +81,10 @@ proc macro_size {inst_name} {
 
 # The accumulators form a 2x2 block at the east end of the south edge. The lower row is mirrored so that
 # its pins face up, and the upper row faces down, across a correlator channel that opens to the east.
-# A strip at the east edge in front of the channel is left for the sampler and the port registers.
+# A strip at the east edge is left for the sampler, the port registers and the control units.
 set halo 40.0
 set channel 170.0
-set sampler_strip 100.0
+set sampler_strip 260.0
 set column_gap $halo
 lassign [macro_size [lindex $accumulators 0]] acc_width acc_height
 set block_east [snap [expr {$core_x1 - $sampler_strip}] $core_x0 $site_width]
@@ -116,6 +116,33 @@ foreach inst_name [concat $accumulators $jones] {
 
 # rows stop at the macros' halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The sequencer, register block and BIST engine drive the SRAMs' control pins, which face the channel.
+# Left free, they were placed north of the upper accumulator row beside the solver, and their nets and
+# the front clock crossed the row. They are kept in the east strip beside the channel mouth and the
+# upper row, and the east column is left to the sampler and the port cells.
+set region_x0 [expr {$block_east + $halo}]
+set region_x1 [expr {$core_x1 - 60.0}]
+set region_y0 [expr {$lower_y + $acc_height}]
+set region_y1 [expr {$upper_y + $acc_height + $halo}]
+set region [odb::dbRegion_create $block control]
+odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
+  [expr {round($region_x1 * $dbu)}] [expr {round($region_y1 * $dbu)}]
+set group [odb::dbGroup_create $region control]
+set region_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(sequencer|regs|bist_engine|front_gate|bist_gate)/} [$inst getName]]} {
+    $group addInst $inst
+    set master [$inst getMaster]
+    set region_area [expr {$region_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set region_fill [expr {$region_area / (($region_x1 - $region_x0) * ($region_y1 - $region_y0))}]
+puts [format "floorplan: control region %.0f x %.0f um, %.0f um2 of cells, %.0f%%" \
+  [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $region_y0}] $region_area [expr {100 * $region_fill}]]
+if {$region_area == 0.0 || $region_fill > 0.6} {
+  error "floorplan: the control region holds [format %.0f $region_area] um2"
+}
 
 # Every port is on the east edge. The vector lane enters across the mouth of the correlator channel.
 set channel_low [expr {$lower_y + $acc_height}]

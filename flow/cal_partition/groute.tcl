@@ -1,4 +1,5 @@
 source flow/scripts/kit.tcl
+source flow/cal_partition/partition.tcl
 set result_dir $::env(RESULT_DIR)
 set report_dir $result_dir/reports
 file mkdir $report_dir
@@ -33,6 +34,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "groute: $diodes port diodes"
 global_connect
+join_unit_regions
 detailed_placement
 
 # Capacity is cut hardest on Metal2, where the cells' pins crowd the detailed router, and least on
@@ -49,11 +51,12 @@ global_route -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_co
 
 # electrical and setup repair on global-route parasitics
 # The dont-use list is not kept in the database, so it is set again as in placement.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 set placed_cells [llength [$block getInsts]]
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 
@@ -61,6 +64,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.06 -allow_setup_violations
 global_route -start_incremental
+join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 
@@ -69,6 +73,7 @@ global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gce
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 

@@ -1,8 +1,9 @@
 source flow/scripts/kit.tcl
+source flow/cal_partition/partition.tcl
 set result_dir $::env(RESULT_DIR)
 open_stage $result_dir/4_pdn.odb constraints/cal_partition/flow.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # global placement
 global_placement -timing_driven -density 0.62
@@ -55,6 +56,7 @@ if {[sta::worst_slack_cmd max] < 0.0} {
 write_db $result_dir/5_2_repair.odb
 
 # legalisation
+join_unit_regions
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -131,3 +131,45 @@ proc check_clock_fanout {limit} {
     error "clock tree: nets over the fanout limit of $limit: [join $over {, }]"
   }
 }
+
+# The tree builder can leave a net at twice the kit's fanout limit (two TCK nets of the top, the root
+# of a compact tree with its dummy loads in the partition). Loads of a tree net over the limit are
+# split, in order along x, among buffers of the driver's kind placed at each group's centre.
+proc split_clock_loads {limit} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach inst [$block getInsts] {
+    if {![is_clock_buffer $inst]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [load_count $net] <= $limit} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
+      set output [odb::dbNet_create $block "clknet_split_$index"]
+      $output setSigType CLOCK
+      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
+      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach load $group {
+        set iterm [lindex $load 2]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      incr index
+    }
+    puts "clock tree: [$net getName] split among $groups buffers"
+  }
+}

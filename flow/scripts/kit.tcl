@@ -31,5 +31,27 @@ proc open_stage {odb sdc {clock_tree_built 0}} {
   read_db $odb
   set ::clock_tree_built $clock_tree_built
   source $::platform_dir/setRC.tcl
+  if {[info exists ::estimate_rc_scale]} {
+    scale_signal_rc $::estimate_rc_scale
+  }
   read_sdc $sdc
+}
+
+# signal wire estimates scaled from the kit's; clock wires keep the kit's values
+proc scale_signal_rc {scale} {
+  set file [open $::platform_dir/setRC.tcl]
+  set scaled 0
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr scaled
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
+      set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
+      incr scaled
+    }
+  }
+  close $file
+  if {$scaled != 6} {
+    error "scale_signal_rc: $scaled of the kit's six signal wire values found"
+  }
 }

@@ -186,6 +186,8 @@ module cal_partition (
   logic [63:0]      bist_wdata;
 
   // clock gates
+  // The gates are held open during reset, because flops behind a closed gate would see neither the
+  // reset edge nor a clock edge in simulation when rst_n starts low.
   logic front_clk;
   logic solver_clk;
   logic bist_clk;
@@ -193,19 +195,19 @@ module cal_partition (
 
   cal_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_enable),
+    .enable      (front_enable || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (front_clk)
   );
 
   cal_clock_gate u_solver_gate (
     .clk         (clk),
-    .enable      (solver_enable),
+    .enable      (solver_enable || !rst_n),
     .test_enable (test_mode),
     .gated_clk   (solver_clk)
   );
 
-  assign bist_clock_enable = bist_run || !bist_idle;
+  assign bist_clock_enable = bist_run || !bist_idle || !rst_n;
 
   cal_clock_gate u_bist_gate (
     .clk         (clk),
