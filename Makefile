@@ -150,4 +150,5 @@ include scripts/views.mk
 # netlist simulations, scan shift simulation and the project's own physical checks
 -include tests/netlist/netlist.mk
 -include tests/scan/scan.mk
+-include tests/scan/chains.mk
 -include scripts/checks.mk

@@ -16,4 +16,5 @@ top level.
    operation
    numerics
    integration
+   scan_handoff
    design_review

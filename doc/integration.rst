@@ -1,18 +1,42 @@
 Integration notes
 =================
 
-Grysbok-CAL is delivered as one hardened block, ``grysbok_cal``, which contains
-four placements of the hardened partition ``cal_partition`` and twenty SRAM
-macros. On the chip it sits between the filterbank to the north, the beamformer
-to the west and the output framer to the east, with the ring, the test access
-port, the clocks and the test pins to the south. Its ports and registers are
-specified in ``interface.rst`` and its design in ``specification.rst``.
+Grysbok-CAL is delivered as one hardened block, ``grysbok_cal``, of
+4,122.72 x 2,751.84 um. It contains four placements of the hardened partition
+``cal_partition`` with their 20 SRAM macros, and the top's own logic in two
+trunks between the partition columns and a spine between the rows. On the
+chip it sits between the filterbank to the north, the beamformer to the west
+and the output framer to the east, with the ring, the test access port, the
+clocks and the test pins to the south. Its ports and registers are specified
+in :doc:`interface` and its design in :doc:`specification`.
 
-Instantiation
--------------
+Block and partitions
+--------------------
 
-The block is instantiated once, by its module name, with the ports listed in
-``interface.rst``.
+The partitions are placed two by two, each with its port side towards the
+trunks and its SRAM side towards the spine. The table gives the placement in
+the routed database of run ``top_final``.
+
+=========== =========== ========================== ===========
+Instance    Orientation Lower left corner (um)     Place
+=========== =========== ========================== ===========
+``u_part0`` R0          (0, 1,537.36)              north-west
+``u_part1`` MY          (2,211.36, 1,537.36)       north-east
+``u_part2`` MX          (0, 20.00)                 south-west
+``u_part3`` R180        (2,211.36, 20.00)          south-east
+=========== =========== ========================== ===========
+
+A partition is 1,911.36 x 1,194.48 um. The trunks run from x = 1,911.36 to
+2,211.36 um and the spine from y = 1,214.48 to 1,537.36 um, and a row of
+20 um along the north and south edges holds the port buffers. Partitions
+route signals on Metal2 to Metal5 and carry their supply on TopMetal1. The top
+routes signals on Metal2 to TopMetal1 and its supply mesh on TopMetal2, and no
+top signal runs over a partition.
+
+The block is instantiated once, by its module name. ``NODE_ID`` is its address
+on the ring and its only parameter. The hand-off is built with the value in
+the RTL, 1. Another address needs the top to be built again, because the node
+compares it in the hardened netlist, but the partitions are not affected.
 
 ::
 
@@ -50,131 +74,244 @@ The block is instantiated once, by its module name, with the ports listed in
       .scan_out       (cal_scan_out)
     );
 
-``NODE_ID`` is the block's address on the ring and is its only parameter. The
-hand-off views are built with the value in the RTL, 1. A different address
-needs the top level to be built again, because the node compares it in the
-hardened netlist. The partitions are not affected.
+The block is placed in R0, so that its pin sides face the neighbours above.
+Its LEF obstructs every layer that it uses over the whole outline, so no chip
+signal crosses the block.
 
-The block is placed in R0 so that its pin sides match the neighbours above. Its
-LEF obstructs all routing layers up to TopMetal2 over the whole outline, so no
-chip signal crosses the block.
+Pins
+----
 
-Clocks
-------
+The pins are placed by ``flow/grysbok_cal/floorplan.tcl`` two tracks apart,
+within the span of the trunks on the north and south edges and of the spine on
+the west and east edges. The layers and spans below are read from the routed
+database of run ``top_final``.
 
-========== ========== ============================================================
-Clock pin  Frequency  Source and use
-========== ========== ============================================================
-clk_core   115.2 MHz  the filterbank's vector clock, a quarter of the sample rate.
-                      The vectors, the beam bus and the weight port are
-                      synchronous to it. It is also the only test clock
-clk_ring   25 MHz     the ring clock. The ring ports are synchronous to it
-tck        20 MHz     the chip's TCK
-========== ========== ============================================================
+======= ================================================ ===== ========================== ==========================
+Side    Ports                                            Pins  Layers                     Span
+======= ================================================ ===== ========================== ==========================
+north   ``vec_data``, ``vec_valid``, ``vec_sof``         514   Metal2 (313), Metal4 (201) x 1,911.8 to 2,211.4 um
+west    ``beam_in_*``, ``wt_valid``, ``wt_data``,        396   Metal3 (200), Metal5 (196) y 1,369.6 to 1,536.8 um
+        ``wt_tag``, ``wt_ready``
+east    ``beam_out_*``                                   257   Metal3 (200), Metal5 (57)  y 1,215.1 to 1,382.2 um
+south   ring, TAP, clocks, resets, ``test_mode``,        78    Metal2                     x 1,911.8 to 2,210.4 um
+        ``scan_en``, ``scan_in``, ``scan_out``
+======= ================================================ ===== ========================== ==========================
 
-The three clocks need no phase relation. The external delays of the block's
-ports (``specification.rst``, block port budgets) count from the mean clock
-arrival at the block's port registers. The block's Liberty view carries the
-insertion delay of its clock tree, so the chip's clock tree can be
-balanced to the filterbank's, the beamformer's and the framer's registers with
-that latency included.
+The west pins fill the upper half of the spine's west end, with the beam
+input on Metal3 along the whole span and the weight port among the beam
+input's Metal5 pins. The beam output fills the lower half of the east end. The
+TAP, ring, clock and reset pins are grouped in the middle of the south edge
+(x 2,040 to 2,082 um), beside the TAP, ring node and reset synchronizers, and
+the scan pins spread over the whole trunk.
 
-In ``test_mode`` the ring and TCK domains are clocked from inside the block, so
-``clk_ring`` and ``tck`` are not used for scan and may run or stop.
+Every port of a partition is on its port side, which is the east edge in R0,
+on Metal3, and is placed by ``flow/cal_partition/floorplan.tcl``. The vector
+lane enters across the mouth of the correlator channel. In R0 the groups lie
+as follows, measured from the partition's south edge.
+
+==================================================================== ==================
+Ports                                                                Span (R0)
+==================================================================== ==================
+``scan_en``, ``scan_in``                                             2.1 to 5.5 um
+``clk``, ``scan_out``                                                223.9 to 227.2 um
+``vec_data``, ``vec_valid``, ``vec_sof``                             287.7 to 396.1 um
+weight beats, register bus, BIST, ``rst_n``, ``test_mode``           540.5 to 653.1 um
+==================================================================== ==================
+
+Power
+-----
+
+``VDD`` and ``VSS`` each enter the block at six TopMetal2 taps, three on the
+north edge and three on the south edge, at about a sixth, a half and five
+sixths of the width, where the chip grid must land a strap on each. The power
+grid stage writes their positions to ``power_sources.txt`` beside the
+database, and ``signoff/grysbok_cal.toml`` takes them as the sources of the
+IR analysis.
+
+==== ======================================= ===============================
+Rail Tap columns (centre x)                  Edges
+==== ======================================= ===============================
+VDD  587.88, 2,100.00, 3,350.16 um           south (y 2.50 um) and north
+                                             (y 2,749.34 um)
+VSS  577.88, 2,090.00, 3,360.16 um           south and north
+==== ======================================= ===============================
+
+The routed database, and the LEF written from it, mark as supply pins only the
+ends of the straps that reach the die edge: TopMetal2 straps on the west and
+east edges, TopMetal1 straps on the north and south edges, and Metal1 rails.
+The tap columns are not marked as pins, and the LEF obstructs TopMetal2 over
+the whole outline. The chip grid must nevertheless land on the six taps per
+rail at the positions above, because they are the sources of the block's IR
+analysis and no other supply entry has been analysed.
+
+Inside the block, east-west TopMetal2 straps (10 um at a 120 um pitch) cross
+the whole die, and north-south TopMetal2 columns, drawn by
+``flow/grysbok_cal/pdn.tcl``, make the layer a mesh. TopVia2 joins the mesh to
+the partitions' TopMetal1 straps at every crossing. Each partition's supply
+pins are its TopMetal1 straps, 31 for ``VDD`` and 31 for ``VSS``, 5 um wide at
+a 61.56 um pitch and running its whole height. Inside the partition they feed
+the Metal1 rails, and Metal5 straps join them to the SRAMs' Metal4 supply
+pins. The spine and trunks have their own TopMetal1 straps and Metal1 rails.
+``VDDARRAY`` of the macros is joined to ``VDD`` inside the partitions, so the
+block has one supply.
+
+The static drop limit per rail is shared between the levels, because their
+drops add. The top's grid from tap to partition pin and the partition's grid
+from pin to cell each have a share, derived in :doc:`specification` (Power).
+The drop of the chip grid up to the taps is outside both shares and belongs to
+the chip's budget.
+
+The static drop is open. The partition is within its share in the functional
+workload (run ``partition_route``) and in shift (run ``top_final``), but the
+top's ``VDD`` grid misses its share in both workloads at the spine's outermost
+rows, whose rails reach no TopMetal1 strap (run ``top_final``,
+``signoff/pending`` rows ``grysbok_cal:ir`` and ``shift_ir``). Run
+``top_rebuild`` fills those rows with filler cells and has no IR figure yet.
+
+Clocks and constraints
+----------------------
+
+================ =========== =========================================================================
+Clock pin        Period      Source and use
+================ =========== =========================================================================
+``clk_core``     8.680 ns    the filterbank's vector clock. The vectors, the beam bus and the weight port
+                             are synchronous to it, and it is the only clock used in scan
+``clk_ring``     40.0 ns     the ring clock. The ring ports are synchronous to it
+``tck``          50.0 ns     the chip's TCK
+================ =========== =========================================================================
+
+The three clocks need no phase relation. The shift clock generator at the
+centre of the block gates ``clk_core`` into one clock per partition and one for
+the top. Outside shift each gate passes every edge, and the SDC names the gate
+outputs ``clk_gate_p0`` to ``clk_gate_p3`` and ``clk_gate_top``. In shift they
+are the generated clocks ``clk_shift_p0`` to ``clk_shift_p3`` and
+``clk_shift_top`` (:doc:`specification`, Scan).
+
+The external delays of the block's ports (:doc:`specification`, Timing budget)
+count from the mean clock arrival at the block's port registers. The block's
+Liberty view carries the insertion delay of its clock tree, so the chip's clock
+tree can be balanced to the filterbank's, the beamformer's and the framer's
+registers with that latency included.
+
+Each mode has its own SDC in ``constraints/grysbok_cal/``, and
+``signoff/grysbok_cal.toml`` times the block in these four modes at the slow
+and fast corners. Setup uncertainty is 0.26 ns, hold uncertainty 0.05 ns and
+the derates 5% early and late in all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 28 40
+
+   * - Mode
+     - Case values
+     - Clocks
+     - Timed
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk_core``, ``clk_ring``, ``tck``, the five ``clk_gate_*``
+     - every functional path and port budget. Each crossing between the three
+       clocks and each path from a reset pin is bounded to 8.68 ns without
+       clock latency and has no hold check
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1, reset pins 1
+     - the five ``clk_shift_*`` at 43.40 ns. ``clk_ring`` and ``tck`` are
+       declared but stop at their clock muxes
+     - the scan paths within and between groups. The ring and TAP flops shift
+       on ``clk_shift_top``. ``scan_in`` counts 2.0 ns from the top's clock and
+       each ``scan_out`` 2.0 ns from the clock of the partition that drives it
+   * - ``capture``
+     - ``test_mode`` 1, ``scan_en`` 0, reset pins 1
+     - the five ``clk_gate_*`` at 8.68 ns
+     - every flop at the core period, the ring and TAP logic included
+   * - ``bist``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - as in ``func``
+     - the constraints of ``func``. No case value separates the macros' BIST
+       pins from their functional pins, so the BIST engines are timed in both
+       modes
+
+In ``shift`` and ``capture`` the output delay of ``tdo`` and ``tdo_oe`` counts
+from the falling edge of the test clock, because the tester strobes them half a
+period after the edge that launches them. The sign-off gives the functional
+ports a budget of 3.5 ns both ways in these modes, because a pattern checks no
+data on them. Every timing exception has its reason beside it in the SDC.
+
+In ``test_mode`` the ring and TCK domains are clocked from inside the block,
+so ``clk_ring`` and ``tck`` are not used for scan and may run or stop.
 
 Resets
 ------
 
 The three reset pins are active low and may be asserted asynchronously. Each
-must be held for the minimum length given in ``interface.rst`` while its clock
-and the other clocks run. At power-up all three are held low together for that
-time after the clocks are stable, and they may be released in any order. Each
-reset may also be used alone, with the effects listed there. ``trst_n`` comes
-from the chip's TRST or its power-on reset.
+is released through a two-flop synchronizer in its own domain, and the other
+domains see it through reset flags of their own (:doc:`interface`, Resets).
 
-During scan shift the reset pins must be held high. In ``test_mode`` the
-block's reset synchronizers are bypassed, so the pins act directly on the
-flops.
+============== ============== ================================================ ==============================
+Pin            Domain         Released through                                 Also seen by
+============== ============== ================================================ ==============================
+``rst_core_n`` ``clk_core``   ``u_core_reset_sync``, then a register beside    ring side of the register
+                              each partition's ``rst_n`` pin                   bridge
+``rst_ring_n`` ``clk_ring``   ``u_ring_reset_sync``                            core side of the register
+                                                                               bridge
+``trst_n``     ``tck``        ``u_tap_reset_sync``                             BIST sequencer
+============== ============== ================================================ ==============================
 
-Power
------
+Each pin must be held low for the minimum length given in :doc:`interface`
+(Resets), with all three clocks running, because the other domains act on a
+reset only at their own clock edges. At power-up the three are held low
+together for that time after the clocks are stable, and they may be released
+in any order. Each reset may also be used alone, with the effects listed in
+:doc:`interface`. ``trst_n`` comes from the chip's TRST or its power-on reset.
 
-``VDD`` and ``VSS`` each enter at six TopMetal2 taps, three on the north edge
-and three on the south edge. Their exact positions are the supply pins of the
-block's LEF, and the chip grid must land a strap on each. ``VDDARRAY`` of the
-macros is joined to ``VDD`` inside the block, so the block has one supply.
+In ``test_mode`` the block's reset synchronizers are bypassed, so the pins act
+directly on the flops, and the SDCs of shift and capture hold them high
+(:doc:`interface`, Scan).
 
-The block's TopMetal2 mesh covers its outline, and the chip's TopMetal2 straps
-stop at the block edge except where they land the taps. The block's static
-drop limit is measured from the taps, so the drop of the chip grid up to the
-taps is outside it and belongs to the chip's budget. The first power estimate is
-given in ``specification.rst``.
+Scan and memory BIST
+--------------------
 
-Scan
-----
-
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``. Each chain runs
-through a segment of the top and then through a segment of one partition. The
-chain descriptions in the hand-off give the flops of each chain in shift
-order.
-
-For scan, ``test_mode`` is held high. In shift (``scan_en`` high) the block
-gates ``clk_core`` into its five shift clocks, and each chain moves one bit per
-round of five ``clk_core`` cycles. A shift burst must be a whole number of
-rounds, and each burst starts with the group of partition 0. The partitions,
-which drive ``scan_out``, pulse in the first four cycles of a round, and the
-top, which takes ``scan_in``, pulses in the fifth. One chain starts with the
-falling-edge ``tdo`` flop, which takes ``scan_in`` in the middle of the fifth
-cycle. The tester therefore changes ``scan_in`` in the first cycle of each
-round and strobes ``scan_out`` in the fifth. Loading a chain of ``N`` flops
-takes ``5 N`` cycles.
-
-In capture (``scan_en`` low) all flops take each ``clk_core`` edge, so
-capture can run at speed. The shift and capture SDCs of the hand-off hold the
-timing of the scan ports.
-
-Memory BIST through the chip TAP
---------------------------------
+The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, each through a
+segment of the top and then a segment of one partition. The chain description
+format and the shift protocol are given in :doc:`scan_handoff`, and the rules
+for ``test_mode`` and ``scan_en`` in :doc:`interface` (Scan).
 
 The block's TAP has a 4-bit instruction register and no boundary register. The
-chip links it to the chip's TAP, either in series (the block's ``tdi`` from the
+chip links it to its own TAP, either in series (the block's ``tdi`` from the
 chip's chain and its ``tdo`` towards the chip's TDO, enabled by ``tdo_oe``) or
 behind a chip instruction that selects it. ``tck`` and ``tms`` are the chip's.
 In a series chain the other TAPs on the chain are in BYPASS while the block's
-instructions are used.
+instructions are used. Memory BIST of all 20 macros runs as follows.
 
 ==== ======================================= ================================================================
 Step Scan                                    Effect
 ==== ======================================= ================================================================
 1    instruction MBIST_CTRL (``1000``)
-2    data, 8 bits: start 1, macro select 0,  BIST of all five macros in all partitions is requested. It
-     algorithm 0                             starts once all partitions are idle
+2    data, 8 bits: start 1, macro select 0,  BIST of all five macros in all partitions is requested. Each
+     algorithm 0                             partition starts once it is idle
 3    instruction MBIST_STATUS (``1001``)
 4    data, 70 bits, repeated                 Capture-DR loads the status. Repeat until bit 0 (done) is 1
 5                                            fail bits and the first failing macro and address of each
-                                             partition are read from the status (``interface.rst``)
+                                             partition are read from the status (:doc:`interface`)
 ==== ======================================= ================================================================
 
-After BIST all subbands restart from identity, and a new integration starts
-only when software starts one. The testbench runs this sequence through the TAP
-on the final netlist, and the same scans serve the chip test. Using one TAP
-sequence for simulation and for the device follows the verification strategy of
-*A System Verification Strategy Based on the BST Infrastructure* (section 3, The
-verification strategy).
+After BIST every subband restarts from identity, and a new integration starts
+only when software starts one. ``make netlist-bist NETLIST=final`` runs this
+sequence through the TAP on the final netlists of both levels, and once with a
+fault in a macro model, which it reports (run ``top_final``). The same scans
+serve the chip test. Using one TAP sequence for simulation and for the device
+follows the verification strategy of *A System Verification Strategy Based on
+the BST Infrastructure* (section 3, The verification strategy).
 
-REG_READ reads a register of the ring node's file through the TAP, which is
-useful when the ring itself is in doubt.
+REG_READ reads a register of the ring node's file through the TAP, which helps
+when the ring itself is in doubt.
 
 Register access through the ring
 --------------------------------
 
 The block is one node of the chip's ring, with ``ring_in`` from the previous
 node and ``ring_out`` to the next. The ring master addresses it by ``NODE_ID``.
-Packet format, reply status, the one outstanding request per node and the idle
-gaps that the master must leave for replies are given in ``interface.rst``.
-Requests for core registers get status core in reset while ``rst_core_n`` is
-low.
-
+Packet format, reply status, the one request served at a time and the idle
+gaps that the master must leave for replies are given in :doc:`interface`.
 A typical bring-up is the following sequence of ring requests.
 
 ==== ================================================ ===================================================
@@ -184,33 +321,97 @@ Step Request                                          Purpose
 2    read ``0x200F`` (INFO of partition 0)            read ``CORR_LANES`` and the vector step
 3    write ``0x6001`` to ``0x6008``                   set rounds, sweeps, tolerance, floors and the model
                                                       brightness in all four partitions
-4    write ``0x6000`` (CTRL) with run set             start integrations in all four partitions
-5    read ``0x2009``, ``0x200A``, ``0x2010`` and the  follow state, failed subbands and completed solves
-     same registers of partitions 1 to 3
+4    write ``0x6000`` (CTRL) with start or run set    start integrations in all four partitions
+5    read ``0x2009``, ``0x200A``, ``0x2010`` and the  follow state, failed subbands and completed
+     same registers of partitions 1 to 3              integrations
 6    read ``0x1000`` and ``0x1001``                   check the merge and count the weight words
 ==== ================================================ ===================================================
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both levels from the routed databases and
-writes them under ``build/handoff/``, one folder per level.
+``make views`` builds the views of both levels from their final databases into
+``build/views/cal_partition/`` and ``build/views/grysbok_cal/``.
 
-================= ======================================================== =====================================
-View              Content                                                  Corners or modes
-================= ======================================================== =====================================
-GDS               layout, with the partitions and SRAM macros included     one
-LEF               abstract: outline, pins, obstructions, supply taps       one
-Liberty           timing model of the ports, with the clock insertion      slow, typical and fast, one file each
-                  delay
-Netlist           final Verilog netlist with the scan chains, and the      one
-                  chain descriptions
-SPEF              extracted parasitics                                     slow with maximum RC, fast with
-                                                                           minimum RC, typical
-SDC               constraints                                              ``func``, ``shift``, ``capture``,
-                                                                           ``bist``
-================= ======================================================== =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - View
+     - Content
+     - Corners or modes
+   * - GDS
+     - layout, the top with the partitions' and the SRAM macros' layouts merged
+     - one
+   * - LEF
+     - abstract: outline, pins, supply pins, obstructions
+     - one
+   * - Liberty
+     - timing model of the ports, with the clock insertion delay
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+   * - Verilog
+     - final netlist with the stitched chains
+     - one
+   * - SPEF
+     - extracted parasitics of the level's own nets
+     - slow, typical and fast extraction corners
+   * - SDC
+     - constraints with the port budgets' reference registers resolved
+     - ``func``, ``shift``, ``capture``, ``bist``
 
 The partition's views are used inside the block and are delivered for
-reference. The chip needs only the block's views, which already contain the
+reference. The chip needs only the block's views, which contain the
 partitions.
+
+Both SRAMs have Liberty at all three corners in the kit
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``), so no view rests on a
+typical-only SRAM model. Note that the kit characterizes the SRAMs' fast corner
+at -55 C and the standard cells' at -40 C, and the fast views combine the two.
+
+The following views are estimates:
+
+* The top's Liberty view, and every timing figure of the top, rest on the
+  partitions' Liberty views, which are timing models (abstracts) of the
+  routed partition. Flat timing across the hierarchy is the project's own
+  ``flat-timing`` check (run ``top_final``).
+* The kit holds one nominal extraction rule set. The typical SPEF is that
+  extraction, and the slow and fast SPEF are scaled from it, as sign-off
+  scales them, rather than extracted with rule sets of their own.
+
+The LEF views carry no antenna data, so the partitions have a diode at each
+input buffer (run ``partition_route``).
+
+What was run
+------------
+
+The block is not signed off. Every open item stands in ``signoff/pending``
+with its figure, and the state of the design is kept in ``README.md`` and in
+the run table of ``runs/index.rst``.
+
+The partition has had three whole sign-off runs, the last two on its final
+database, and their misses stand in ``signoff/pending`` (run
+``partition_route``). The top's whole sign-off run on its final database ended
+``SIGNOFF OPEN``, with the kit's extra DRC rule sets left out (run
+``top_final``). On the final netlists of both levels, the scan
+shift simulation through all 16 chains, the four-state check of the control
+outputs after reset and memory BIST through the TAP have passed (run
+``top_final``). The block testbench runs on the RTL are listed in
+``tb/README.rst``.
+
+Open in ``signoff/pending`` are the top's setup and hold, scan port budgets,
+recovery, slew, capacitance, clock skew at the port registers, static IR drop
+in both workloads and antennas, its gate-level bench from random starts, and
+the partition's setup, slew, capacitance, clock-pin slew and register match
+against the RTL. The following was not run or did not end:
+
+* The kit's extra DRC rule sets on the top. The first whole run was stopped
+  with one of them still running (``top_drc_extra``).
+* The kit's stricter antenna deck on the top's GDS.
+* A converged antenna repair of the top. The hand-off keeps the clean route
+  with its antenna nets (``grysbok_cal:antenna``).
+* A whole sign-off run of the rebuilt top, whose detailed route had not ended
+  (run ``top_rebuild``).
+* A recorded run of ``make views``. No run record covers the hand-off views
+  yet.
+* Chip-level timing and IR analysis with the block's views, which belong to
+  the chip.

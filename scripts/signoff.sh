@@ -28,6 +28,7 @@ step top-flow make top-final
 step views make views
 step top-signoff signoff run signoff/grysbok_cal.toml -j 8 --out build/signoff/grysbok_cal
 step scan-shift make scan-shift
+step chains make chains
 step netlist-xcheck make netlist-xcheck NETLIST=final
 step netlist-bist make netlist-bist NETLIST=final
 step own-checks make own-checks

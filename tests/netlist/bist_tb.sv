@@ -69,12 +69,12 @@ module netlist_bist_tb;
   always #(RING_PERIOD / 2) clk_ring = !clk_ring;
   always #(TCK_PERIOD / 2) tck = !tck;
 
-  // stuck bit in one macro model: a write at the rising edge is undone before the next read
-`ifdef FAULT_MEMORY
-  always @(negedge clk_core) begin
-    `FAULT_MEMORY[`FAULT_ADDRESS][`FAULT_BIT] = `FAULT_VALUE;
-  end
-`endif
+  // Stuck bits are written into the macro models at every falling edge, so a write at the rising edge is
+  // undone before the next read. The clean run includes a file without any.
+`include "bist_faults.svh"
+
+  // accesses of each macro through its BIST ports
+`include "bist_macros.svh"
 
   task automatic error(input string message);
     errors++;
@@ -130,28 +130,14 @@ module netlist_bist_tb;
     step(1'b0, 1'b0, unused);
   endtask
 
-  // expected MBIST_STATUS fields
-  function automatic logic [19:0] expected_fail();
-    expected_fail = '0;
-`ifdef FAULT_MEMORY
-    expected_fail[5 * `FAULT_PARTITION + `FAULT_MACRO] = 1'b1;
-`endif
-  endfunction
-
-  function automatic logic [11:0] expected_first(input int partition);
-    expected_first = {3'd7, 9'd0};
-`ifdef FAULT_MEMORY
-    if (partition == `FAULT_PARTITION) begin
-      expected_first = {3'(`FAULT_MACRO), 9'(`FAULT_ADDRESS)};
-    end
-`endif
-  endfunction
-
   logic [69:0] status;
   logic [69:0] captured;
-  logic [19:0] fail_expected;
+  logic [11:0] first_expected;
   logic        seen_busy;
   int          polls;
+  int          index;
+  int          total_writes = 0;
+  int          total_reads = 0;
 
   initial begin
     $timeformat(-9, 1, " ns", 0);
@@ -201,22 +187,32 @@ module netlist_bist_tb;
     if (!seen_busy) begin
       error("busy never seen while the test ran");
     end
-    fail_expected = expected_fail();
+
+    // March C- takes five writes and five reads of every word
     for (int k = 0; k < 4; k++) begin
       for (int m = 0; m < 5; m++) begin
-        if (status[2 + 5 * k + m] !== fail_expected[5 * k + m]) begin
-          error($sformatf("partition %0d macro %0d: fail bit %b, expected %b", k, m,
-                          status[2 + 5 * k + m], fail_expected[5 * k + m]));
+        index = 5 * k + m;
+        total_writes += macro_writes[index];
+        total_reads += macro_reads[index];
+        if (status[2 + index] !== FAULT_MACROS[index]) begin
+          error($sformatf("partition %0d macro %0d: fail bit %b, expected %b", k, m, status[2 + index],
+                          FAULT_MACROS[index]));
         end else begin
-          $display("partition %0d macro %0d: %s", k, m, status[2 + 5 * k + m] ? "fail" : "pass");
+          $display("partition %0d macro %0d: %s", k, m, status[2 + index] ? "fail" : "pass");
+        end
+        if (macro_writes[index] != 5 * macro_words[index] || macro_reads[index] != 5 * macro_words[index]) begin
+          error($sformatf("partition %0d macro %0d: %0d writes and %0d reads through the BIST ports, expected %0d",
+                          k, m, macro_writes[index], macro_reads[index], 5 * macro_words[index]));
         end
       end
-      if (status[22 + 12 * k +: 12] !== expected_first(k)) begin
+      first_expected = FAULT_FIRST[12 * k +: 12];
+      if (status[22 + 12 * k +: 12] !== first_expected) begin
         error($sformatf("partition %0d: first failure macro %0d address %0d, expected macro %0d address %0d", k,
-                        status[31 + 12 * k +: 3], status[22 + 12 * k +: 9], expected_first(k) >> 9,
-                        expected_first(k) & 12'h1FF));
+                        status[31 + 12 * k +: 3], status[22 + 12 * k +: 9], first_expected[11:9],
+                        first_expected[8:0]));
       end
     end
+    $display("BIST accesses: %0d writes and %0d reads over %0d macros", total_writes, total_reads, MACRO_COUNT);
 
     // a second read of the status must give the same word
     shift_dr(70, '0, captured);

@@ -18,7 +18,7 @@ endif
 # a run with either level overridden gets its own build folder
 NETLIST_RUN = $(NETLIST)$(if $(filter command line,$(origin TOP_NETLIST) $(origin PART_NETLIST)),-$(notdir $(basename $(TOP_NETLIST)))-$(notdir $(basename $(PART_NETLIST))))
 
-.PHONY: netlist-xcheck netlist-bist
+.PHONY: netlist-xcheck netlist-bist netlist-bist-bad
 netlist-xcheck:
 	@test -n "$(TOP_NETLIST)" || { echo "NETLIST must be synth, final or rtl"; exit 1; }
 	bash tests/netlist/run.sh xcheck $(NETLIST_RUN) $(TOP_NETLIST) $(PART_NETLIST)
@@ -26,3 +26,7 @@ netlist-xcheck:
 netlist-bist:
 	@test -n "$(TOP_NETLIST)" || { echo "NETLIST must be synth, final or rtl"; exit 1; }
 	bash tests/netlist/run.sh bist $(NETLIST_RUN) $(TOP_NETLIST) $(PART_NETLIST)
+
+netlist-bist-bad:
+	@test -n "$(TOP_NETLIST)" || { echo "NETLIST must be synth, final or rtl"; exit 1; }
+	bash tests/netlist/run.sh bist-bad $(NETLIST_RUN) $(TOP_NETLIST) $(PART_NETLIST)

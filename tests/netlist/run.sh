@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: run.sh xcheck|bist NAME TOP PARTITION, with TOP and PARTITION a netlist or "rtl"
+# usage: run.sh xcheck|bist|bist-bad NAME TOP PARTITION, with TOP and PARTITION a netlist or "rtl"
 set -u
 cd "$(dirname "$0")/../.."
 check=$1
@@ -109,24 +109,50 @@ case $check in
     ;;
 
   bist)
-    fault_case=tests/cases/netlist/bist_stuck_p2_m2.case
-    python3 tests/netlist/prepare.py fault --case $fault_case --partition-netlist "$partition" \
-      --out "$out/fault.svh" || finish FAIL
+    # the clean run and one run with a stuck bit in every case file, at most one fault per partition
+    fault_cases=(tests/cases/netlist/bist_stuck_*.case)
+    [ -f "${fault_cases[0]}" ] || { echo "no fault case in tests/cases/netlist"; finish FAIL; }
+    mkdir -p "$out/clean" "$out/fault"
+    python3 tests/netlist/prepare.py macros --partition-netlist "$partition" --out "$out/bist_macros.svh" || finish FAIL
+    python3 tests/netlist/prepare.py fault --partition-netlist "$partition" --out "$out/clean/bist_faults.svh" \
+      || finish FAIL
+    python3 tests/netlist/prepare.py fault "${fault_cases[@]/#/--case=}" --partition-netlist "$partition" \
+      --out "$out/fault/bist_faults.svh" || finish FAIL
 
     # the two benches are built and run side by side, on two threads
-    (compile netlist_bist_tb bist tests/netlist/bist_tb.sv && simulate bist bist_clean) &
+    (compile netlist_bist_tb bist -I"$out/clean" -I"$out" tests/netlist/bist_tb.sv && simulate bist bist_clean) &
     clean=$!
-    (compile netlist_bist_tb bist_fault "$out/fault.svh" tests/netlist/bist_tb.sv && simulate bist_fault bist_fault) &
+    (compile netlist_bist_tb bist_fault -I"$out/fault" -I"$out" tests/netlist/bist_tb.sv \
+      && simulate bist_fault bist_fault) &
     fault=$!
     wait $clean
     wait $fault
     status=PASS
     for log in bist_clean bist_fault; do
       [ -f "$out/$log.log" ] || { echo "$log: did not run"; status=FAIL; continue; }
-      grep -E "BIST (ERROR|PASS|FAIL|status)|: fail$|time-out" "$out/$log.log" | sed "s/^/$log: /"
+      grep -E "BIST (ERROR|PASS|FAIL|status|accesses)|: fail$|time-out" "$out/$log.log" | sed "s/^/$log: /"
       tail -n 3 "$out/$log.log" | grep -q "^BIST PASS" || status=FAIL
     done
     finish $status
+    ;;
+
+  bist-bad)
+    # bad input: a macro that BIST never reaches sets no fail bit, so the access count must catch it
+    bad_case=tests/cases/netlist/bist_bad_idle_p1_m3.case
+    mkdir -p "$out/idle"
+    python3 tests/netlist/prepare.py macros --partition-netlist "$partition" --out "$out/bist_macros.svh" || finish FAIL
+    python3 tests/netlist/prepare.py fault --case="$bad_case" --partition-netlist "$partition" \
+      --out "$out/idle/bist_faults.svh" || finish FAIL
+    compile netlist_bist_tb bist_idle -I"$out/idle" -I"$out" tests/netlist/bist_tb.sv || finish FAIL
+    simulate bist_idle bist_idle
+    grep -E "BIST (ERROR|PASS|FAIL|status|accesses)|time-out" "$out/bist_idle.log" | sed "s/^/bist_idle: /"
+    if tail -n 3 "$out/bist_idle.log" | grep -q "^BIST FAIL" \
+      && grep -q "BIST ERROR.*partition 1 macro 3: 0 writes and 0 reads" "$out/bist_idle.log"; then
+      echo "bad input $(basename $bad_case .case): caught"
+      finish PASS
+    fi
+    echo "bad input $(basename $bad_case .case): not caught"
+    finish FAIL
     ;;
 
   *)
