@@ -113,7 +113,7 @@ reason = "scan path from the TAP-domain head of a chain into a partition segment
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).
 [power]
-sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2749.34], ["TopMetal2", 2100.00, 2.50],
-               ["TopMetal2", 2100.00, 2749.34], ["TopMetal2", 3350.16, 2.50], ["TopMetal2", 3350.16, 2749.34]]
-sources.VSS = [["TopMetal2", 577.88, 2.50], ["TopMetal2", 577.88, 2749.34], ["TopMetal2", 2090.00, 2.50],
-               ["TopMetal2", 2090.00, 2749.34], ["TopMetal2", 3360.16, 2.50], ["TopMetal2", 3360.16, 2749.34]]
+sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2779.58], ["TopMetal2", 2100.00, 2.50],
+               ["TopMetal2", 2100.00, 2779.58], ["TopMetal2", 3398.16, 2.50], ["TopMetal2", 3398.16, 2779.58]]
+sources.VSS = [["TopMetal2", 577.88, 2.50], ["TopMetal2", 577.88, 2779.58], ["TopMetal2", 2090.00, 2.50],
+               ["TopMetal2", 2090.00, 2779.58], ["TopMetal2", 3408.16, 2.50], ["TopMetal2", 3408.16, 2779.58]]

@@ -30,21 +30,3 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks tck]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_ring]
 # no hold check across the asynchronous boundary
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_ring]
-
-# Scan links from the ring and TAP flops into the partitions' segments: outside test_mode these flops run on
-# their own clocks, and a partition reads its scan input only while scan_en shifts, with every group on
-# clk_core. Chain stitching after placement makes these links; in the synthesised netlist the partitions'
-# scan inputs come straight from the ports, so the bound is set only once one of them is on a net of no port.
-set stitched 0
-foreach scan_pin [get_pins {u_part*/scan_in[*]}] {
-  if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $scan_pin]]] == 0} {
-    set stitched 1
-  }
-}
-if {$stitched} {
-  # bounded to one core period, as the other crossings are
-  set_max_delay 8.68 -ignore_clock_latency -from [get_clocks {clk_ring tck}] \
-    -to [get_clocks {clk_gate_p0 clk_gate_p1 clk_gate_p2 clk_gate_p3}]
-  # no hold check across the asynchronous boundary
-  set_false_path -hold -from [get_clocks {clk_ring tck}] -to [get_clocks {clk_gate_p0 clk_gate_p1 clk_gate_p2 clk_gate_p3}]
-}

@@ -8,55 +8,36 @@ open_top_stage $result_dir/4_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
-# clock trees: the core tree through the five shift gates, and the ring and TCK trees through their muxes
-# The tree builder left two TCK nets at twice the kit's fanout limit. Loads of a tree net over the limit are
-# split, in order along x, among buffers of the driver's kind placed at each group's centre.
-proc split_clock_loads {limit} {
-  set block [ord::get_db_block]
-  set index 0
-  foreach inst [$block getInsts] {
-    if {![is_clock_buffer $inst]} continue
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL" || [load_count $net] <= $limit} continue
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend loads [list $x $y $iterm]
-      }
-    }
-    set loads [lsort -integer -index 0 $loads]
-    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
-    set size [expr {([llength $loads] + $groups - 1) / $groups}]
-    for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set buffer [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$index"]
-      set output [odb::dbNet_create $block "clknet_split_$index"]
-      $output setSigType CLOCK
-      set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
-      set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      incr index
-    }
-    puts "clock tree: [$net getName] split among $groups buffers"
-  }
+# In test_mode the ring and TAP flops take the top group's clock through their muxes. As sinks of that
+# tree the muxes' test inputs arrive with its registers, and the flops behind them follow 2.8 ns later in
+# shift (runs/partition_closure), so the test inputs are taken off before the tree is built and tapped at
+# its root, behind a buffer beside the shift gate that drives the wire to the muxes.
+set test_inputs {}
+foreach mux {u_tck_clock_mux/u_mux u_ring_clock_mux/u_mux} {
+  set iterm [[$block findInst $mux] findITerm A1]
+  lappend test_inputs [list $iterm [$iterm getNet]]
+  $iterm disconnect
 }
 
+# clock trees: the core tree through the five shift gates, and the ring and TCK trees through their muxes
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
   -repair_clock_nets
 split_clock_loads 8
+
+# the test inputs at the root
+foreach input $test_inputs {
+  lassign $input iterm net
+  $iterm connect $net
+}
+set root [lindex [lindex $test_inputs 0] 1]
+lassign [[[$root getFirstOutput] getInst] getLocation] x y
+insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [$root getName]] \
+  -load_pins [get_pins {u_tck_clock_mux/u_mux/A1 u_ring_clock_mux/u_mux/A1}] -buffer_name clktap_test \
+  -net_name clktap_test_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 join_regions
 detailed_placement -max_displacement {1000 200}
 global_connect
@@ -158,56 +139,6 @@ foreach k {0 1 2 3} {
 puts "cts: delay buffers after the shift gates: $chains"
 report_offsets
 
-# In test_mode the ring and TAP flops take the top group's clock through their muxes, which sit at the head of
-# their own short trees: in the first whole run they were about 2.2 ns ahead of the top's registers in shift and
-# capture, and the TAP's tdo flop broke the port skew limit (runs/top_final). A buffer chain ahead of the muxes'
-# test inputs delays both. The flow times with test_mode low, so a flop's test-mode arrival is taken as the
-# arrival at its mux's test input plus its functional tree's mean latency behind the mux.
-set test_muxes {tck {u_tck_clock_mux/u_mux tck} ring {u_ring_clock_mux/u_mux clk_ring}}
-proc test_mux_offset {corner} {
-  set estimates {}
-  dict for {name mux} $::test_muxes {
-    lassign $mux inst clock
-    set behind [expr {[mean_clock_arrival $clock $corner] * 1e-9 - [pin_arrival $inst/A0 $clock $corner]}]
-    lappend estimates [expr {[pin_arrival $inst/A1 clk_gate_top $corner] + $behind}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}$estimates] / double([llength $estimates])}]
-  return [expr {[mean_clock_arrival clk_gate_top $corner] * 1e-9 - $mean}]
-}
-
-proc lengthen_test_chain {index} {
-  set loads [lmap {name mux} $::test_muxes {format %s/A1 [lindex $mux 0]}]
-  set net [get_nets -of_objects [get_pins [lindex $loads 0]]]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  lassign [[[ord::get_db_block] findInst [lindex [dict get $::test_muxes tck] 0]] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [get_pins $loads] -buffer_name clkdelay_test_$index \
-    -net_name clkdelay_test_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  estimate_parasitics -placement
-}
-
-proc balance_test_chain {} {
-  set count 0
-  set step 0.0
-  set offset [test_mux_offset slow]
-  puts [format "cts: ring and TAP flops ahead of the top's registers in test_mode at the slow corner: %.3f ns" \
-    [expr {$offset * 1e9}]]
-  while {$offset > $step / 2.0} {
-    lengthen_test_chain $count
-    incr count
-    set next [test_mux_offset slow]
-    if {$offset - $next > 0.0} {
-      set step [expr {$offset - $next}]
-    }
-    set offset $next
-    if {$count > 60} {
-      error "cts: the chain ahead of the clock muxes' test inputs does not converge"
-    }
-  }
-  puts [format "cts: %d delay buffers ahead of the clock muxes' test inputs; offset now %.3f ns slow, %.3f ns fast" \
-    $count [expr {$offset * 1e9}] [expr {[test_mux_offset fast] * 1e9}]]
-  return $count
-}
-balance_test_chain
 join_regions
 detailed_placement -max_displacement {1000 200}
 global_connect

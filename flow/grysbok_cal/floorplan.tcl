@@ -198,48 +198,4 @@ unit_region lanes_north [list [list $trunk_x0 [expr {$north_lane_y0 - 60.0}] $tr
 unit_region lanes_south [list [list $trunk_x0 [expr {$south_lane_y0 - 60.0}] $trunk_x1 [expr {$south_lane_y1 + 60.0}]]] \
   {{^u_vector_dealer/lane_data\\\[} {^u_vector_dealer/lane_(valid|sof)\\\[[23]\\\]}}
 
-# The grid's TopMetal1 straps keep about 3 um off a partition, so the VDD rail at the outer edge of the
-# spine's first and last rows is joined to no strap and fed only along Metal1 from the trunks (72 mV, 6% of
-# static drop at the spine's west end in the first whole run). Those two rows are filled with fixed filler
-# cells, so that no logic is placed there. (Removing the rows stopped the legaliser's check, and a
-# placement blockage left port buffers outside any row.) A site across a region's edge stays empty, since
-# the legaliser's check refuses a cell there; no logic cell fits in one site.
-set fill_master [[ord::get_db] findMaster sg13g2_fill_1]
-set region_edges {}
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    lappend region_edges [$box xMin] [$box xMax]
-  }
-}
-set edge_rows 0
-set edge_fill 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y0 [expr {[$box yMin] / double($dbu)}]
-  set y1 [expr {[$box yMax] / double($dbu)}]
-  if {[$box xMax] - [$box xMin] < 1000 * $dbu} {
-    continue
-  }
-  if {($y0 < $spine_y0 + 3.0 && $y1 > $spine_y0) || ($y1 > $spine_y1 - 3.0 && $y0 < $spine_y1)} {
-    set site_width [$row getSpacing]
-    for {set site 0} {$site < [$row getSiteCount]} {incr site} {
-      set x [expr {[$box xMin] + $site * $site_width}]
-      set across 0
-      foreach edge $region_edges {
-        if {$edge > $x && $edge < $x + $site_width} {
-          set across 1
-        }
-      }
-      if {$across} continue
-      set fill [odb::dbInst_create $block $fill_master "spine_edge_fill_$edge_fill"]
-      $fill setOrient [$row getOrient]
-      $fill setLocation $x [$box yMin]
-      $fill setPlacementStatus FIRM
-      incr edge_fill
-    }
-    incr edge_rows
-  }
-}
-puts "floorplan: $edge_rows rows at the spine's edges filled with $edge_fill fixed filler cells"
-
 write_db $result_dir/2_floorplan.odb

@@ -7,7 +7,7 @@ open_top_stage $result_dir/5_cts.odb 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # The partitions' abstracts give the top no antenna data for their output pins, so each of the top's gates
 # that a partition drives gets a diode beside it.
@@ -139,7 +139,8 @@ global_route -congestion_iterations 10 -congestion_report_file $overflow_file -a
 set placed_cells [llength [$block getInsts]]
 
 # Antennas are repaired after detailed routing: repair_antennas on these global routes ended the session
-# without a message while it rerouted the nets of its 184 diodes.
+# without a message while it rerouted the nets of its 184 diodes, and on a later build it found 477
+# violations, inserted 195 diodes and was still rerouting their 1,288 nets after 25 minutes.
 global_connect
 check_placement -verbose
 puts "groute: [llength [$block getInsts]] cells after repair, $placed_cells before"

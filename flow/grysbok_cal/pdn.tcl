@@ -29,6 +29,114 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# pdngen stops the top's TopMetal1 straps twice the layer's spacing short of a partition. The VDD rails of the
+# spine's outermost rows lie closer than that, so they got no via and were fed along Metal1 from the trunks
+# (6% static drop at the spine's west end on the first routed top). Each strap is drawn on to the last rail
+# of its net that it can cover at the layer's spacing from a partition, with a copy of its nearest via stack.
+set die [$block getDieArea]
+set tm1_spacing [[$tech findLayer TopMetal1] getSpacing]
+set partition_boxes [lmap inst [partition_insts] {$inst getBBox}]
+set extended_straps 0
+set added_stacks 0
+foreach net_name {VDD VSS} {
+  set rails {}
+  set straps {}
+  set stacks [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getTopLayer] getName] ne "TopMetal2"} {
+          lassign [$box getViaXY] x y
+          dict lappend stacks $x [list $y $box]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+        lappend rails $box
+      } elseif {[[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend straps $box
+      }
+    }
+  }
+
+  foreach strap $straps {
+    set x0 [$strap xMin]
+    set x1 [$strap xMax]
+    set centre [expr {($x0 + $x1) / 2}]
+    if {![dict exists $stacks $centre]} {
+      continue
+    }
+    set own_stacks {}
+    foreach entry [dict get $stacks $centre] {
+      lassign $entry y box
+      if {$y > [$strap yMin] && $y < [$strap yMax]} {
+        lappend own_stacks $entry
+      }
+    }
+    if {$own_stacks eq ""} {
+      continue
+    }
+    set stack_ys [lsort -integer -unique [lmap entry $own_stacks {lindex $entry 0}]]
+    set low_y [lindex $stack_ys 0]
+    set high_y [lindex $stack_ys end]
+    set reach_down 0
+    set reach_up 0
+    foreach entry $own_stacks {
+      lassign $entry y box
+      set reach_down [expr {max($reach_down, $y - [$box yMin])}]
+      set reach_up [expr {max($reach_up, [$box yMax] - $y)}]
+    }
+
+    # room up to the partitions beyond each end
+    set south_limit [$die yMin]
+    set north_limit [$die yMax]
+    foreach box $partition_boxes {
+      if {[$box xMin] >= $x1 || [$box xMax] <= $x0} {
+        continue
+      }
+      if {[$box yMax] <= [$strap yMin]} {
+        set south_limit [expr {max($south_limit, [$box yMax] + $tm1_spacing)}]
+      }
+      if {[$box yMin] >= [$strap yMax]} {
+        set north_limit [expr {min($north_limit, [$box yMin] - $tm1_spacing)}]
+      }
+    }
+
+    set y0 [$strap yMin]
+    set y1 [$strap yMax]
+    foreach rail $rails {
+      if {[$rail xMin] > $x0 || [$rail xMax] < $x1} {
+        continue
+      }
+      set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+      if {$y < $low_y && $y - $reach_down >= $south_limit} {
+        set reference $low_y
+        set y0 [expr {min($y0, $y - $reach_down)}]
+      } elseif {$y > $high_y && $y + $reach_up <= $north_limit} {
+        set reference $high_y
+        set y1 [expr {max($y1, $y + $reach_up)}]
+      } else {
+        continue
+      }
+      foreach entry $own_stacks {
+        lassign $entry stack_y box
+        if {$stack_y == $reference} {
+          odb::dbSBox_create [$box getSWire] [$box getBlockVia] $centre $y [$box getWireShapeType]
+        }
+      }
+      incr added_stacks
+    }
+    if {$y0 < [$strap yMin] || $y1 > [$strap yMax]} {
+      set swire [$strap getSWire]
+      set layer [$strap getTechLayer]
+      set type [$strap getWireShapeType]
+      odb::dbSBox_destroy $strap
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+      incr extended_straps
+    }
+  }
+}
+puts "pdn: $extended_straps TopMetal1 straps drawn on over $added_stacks more rails"
+
 proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -85,7 +193,6 @@ proc supply_shapes {net_name layer_name} {
 # The TopMetal2 mesh also runs north-south, drawn here because pdngen lays a layer in its own direction only.
 # A vertical strap stops short of each strap of the other net that crosses it and continues over the
 # TopMetal1 strap of its own net below, to which it is joined by TopVia2 between the crossings.
-set die [$block getDieArea]
 set die_width [um [$die xMax]]
 set die_height [um [$die yMax]]
 set strap_clearance 3.0

@@ -2,25 +2,36 @@ source flow/grysbok_cal/top.tcl
 set result_dir $::env(RESULT_DIR)
 open_top_stage $result_dir/3_pdn.odb
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_dont_use $repair_dont_use
 
 # Global placement, wirelength-driven: its timing-driven repair stops with RSZ-2008 on this design.
 # The top's cells fill a fifth of the free rows, so density is set for the regions' boxes.
 global_placement -density 0.55 -pad_left 1 -pad_right 1
 
-# Scan chains. Chain k runs from scan_in[k] through a segment of the top's flops into chain k % 4 of
-# partition k / 4, whose group pulses before the top's in every shift round.
+# Scan chains. Chain k runs from scan_in[k] through a segment of the top's flops and the link gate
+# g_scan_link[k].u_link into chain k % 4 of partition k / 4, whose group pulses before the top's in every shift round.
 source flow/scripts/scan_chains.tcl
 set block [ord::get_db_block]
 set chain_count 16
 set segments [scan_segments [scan_flops] $chain_count 40.0 {*/stage1*}]
+set link_gates [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^g_scan_link\[(\d+)\][./]u_link[./]u_gate$} [string map {\\ {}} [$inst getName]] -> k]} {
+    dict set link_gates $k [$inst getName]
+  }
+}
 set heads {}
+set links {}
 set tails {}
 for {set k 0} {$k < $chain_count} {incr k} {
+  if {![dict exists $link_gates $k]} {
+    error "place: no scan link gate for chain $k"
+  }
   lappend heads [[$block findBTerm "scan_in\[$k\]"] getNet]
+  lappend links [list pin [dict get $link_gates $k] A]
   lappend tails [list pin "u_part[expr {$k / 4}]" "scan_in\[[expr {$k % 4}]\]"]
 }
-scan_stitch $segments $heads $tails [[$block findBTerm scan_en] getNet]
+scan_stitch $segments $heads $links [[$block findBTerm scan_en] getNet]
 scan_write_chains $result_dir/scan_chains.tsv $segments $tails
 puts "place: [join [lmap segment $segments {llength $segment}] {, }] top flops in the scan chains"
 write_db $result_dir/4_1_global.odb

@@ -21,23 +21,11 @@ proc open_top_stage {odb {clock_tree_built 0}} {
 # (runs/top_final), and repair left fanout buffers that broke the load and slew limits after routing. The
 # estimates for signals (per layer and for placement) are scaled by that much; clock wires keep the kit's.
 set estimate_rc_scale 1.4
-proc scale_signal_rc {scale} {
-  set file [open $::platform_dir/setRC.tcl]
-  set scaled 0
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
-      set_layer_rc -layer $layer -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
-      incr scaled
-    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> r c]} {
-      set_wire_rc -signal -resistance [expr {$r * $scale}] -capacitance [expr {$c * $scale}]
-      incr scaled
-    }
-  }
-  close $file
-  if {$scaled != 6} {
-    error "scale_signal_rc: $scaled of the kit's six signal wire values found"
-  }
-}
+
+# Repair strung the weight merge's select and load enable, each over about 137 loads, through chains of
+# sg13g2_buf_1 fanout buffers (three in series on its worst path at global route), so repair takes buffers
+# of drive 2 and up.
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # the partitions, found by master
 proc partition_insts {} {

@@ -208,6 +208,20 @@ module grysbok_cal #(
     .overflow   (merge_overflow)
   );
 
+  // scan links into the partitions
+  // Stitching puts a segment of the top's flops ahead of each partition chain. Every link into a partition
+  // passes an AND with scan_en, so that outside shift the partition's scan input is 0 in the RTL and in
+  // the stitched netlist alike, and no functional path ends there.
+  logic [15:0] part_scan_in;
+
+  for (genvar k = 0; k < 16; k++) begin : g_scan_link
+    cal_scan_link u_link (
+      .scan_data (scan_in[k]),
+      .scan_en   (scan_en),
+      .link      (part_scan_in[k])
+    );
+  end
+
   // partitions
   cal_partition u_part0 (
     .clk            (clk_part[0]),
@@ -232,7 +246,7 @@ module grysbok_cal #(
     .bist_fail_addr (bist_fail_addr[0]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[3:0]),
+    .scan_in        (part_scan_in[3:0]),
     .scan_out       (scan_out[3:0])
   );
 
@@ -259,7 +273,7 @@ module grysbok_cal #(
     .bist_fail_addr (bist_fail_addr[1]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[7:4]),
+    .scan_in        (part_scan_in[7:4]),
     .scan_out       (scan_out[7:4])
   );
 
@@ -286,7 +300,7 @@ module grysbok_cal #(
     .bist_fail_addr (bist_fail_addr[2]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[11:8]),
+    .scan_in        (part_scan_in[11:8]),
     .scan_out       (scan_out[11:8])
   );
 
@@ -313,7 +327,7 @@ module grysbok_cal #(
     .bist_fail_addr (bist_fail_addr[3]),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
+    .scan_in        (part_scan_in[15:12]),
     .scan_out       (scan_out[15:12])
   );
 

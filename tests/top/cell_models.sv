@@ -18,6 +18,16 @@ module sg13g2_slgcp_1 (
 
 endmodule
 
+module sg13g2_and2_1 (
+  input  logic A,
+  input  logic B,
+  output logic X
+);
+
+  assign X = A & B;
+
+endmodule
+
 module sg13g2_mux2_2 (
   input  logic A0,
   input  logic A1,
