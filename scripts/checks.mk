@@ -83,4 +83,6 @@ own-checks-bad:
 	$(call expect_fail,python3 scripts/shift_ir.py --levels partition --part-odb $(PART_DIR)/5_3_place.odb \
 	  --part-activity tests/cases/checks/shift_other_scope.vcd --part-scope scan_tb/u_harness/u_dut \
 	  --out $(BAD_DIR)/shift_ir,shift_ir,of pins); \
+	$(call expect_fail,python3 scripts/shift_ir.py --workloads functional --part tests/cases/checks/ir_sum_over/cal_partition \
+	  --top tests/cases/checks/ir_sum_over/grysbok_cal --out $(BAD_DIR)/shift_ir_sum,shift_ir_sum,functional VDD.*OVER); \
 	exit $$status

@@ -2,6 +2,7 @@
 import argparse
 import concurrent.futures
 import csv
+import json
 import os
 import re
 import subprocess
@@ -16,6 +17,8 @@ TOTAL_LIMIT_PCT = 1.6
 ANNOTATED_MIN_PCT = 95.0
 PARTITIONS = ("u_part0", "u_part1", "u_part2", "u_part3")
 TYPICAL = "typ_1p20V_25C"
+LEVEL_NAMES = {"partition": "cal_partition", "top": "grysbok_cal"}
+SIGNOFF_DROP = re.compile(r"(\d+(?:\.\d*)?(?:[eE][-+]?\d+)?) % \(at most [\d.]+\), [\d.eE+-]+ mV at \S+ \([-\d.]+, [-\d.]+\)")
 
 
 def level_files(folder):
@@ -30,6 +33,56 @@ def sources_of(config):
         raise ValueError(f"{config} gives [power] sources for {sorted(found)}, not VDD and VSS")
     return {net: " ".join("{" + " ".join(str(value) for value in point) + "}" for point in points)
             for net, points in found.items()}
+
+
+def signoff_drops(folder, level):
+    path = Path(folder) / "report.json"
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        return {}, [f"{level}: {error}"]
+    if not isinstance(report, dict) or report.get("name") != LEVEL_NAMES[level]:
+        return {}, [f"{level}: {path} is not a sign-off run of {LEVEL_NAMES[level]}"]
+    check = report.get("checks", {}).get("ir") if isinstance(report.get("checks"), dict) else None
+    if not isinstance(check, dict) or not isinstance(check.get("items"), list):
+        return {}, [f"{level}: {path} has no ir check"]
+    drops = {}
+    problems = []
+    names = set()
+    for item in check["items"]:
+        name = item.get("name", "") if isinstance(item, dict) else ""
+        names.add(name)
+        if not name.startswith("drop/"):
+            continue
+        match = SIGNOFF_DROP.fullmatch(str(item.get("text", "")))
+        if match:
+            drops[name.removeprefix("drop/")] = float(match[1])
+        else:
+            problems.append(f"{level}: unparsed ir item {name}: {item.get('text')!r}")
+    problems += [f"{level}: {path} gives no drop/{net}" for net in ("VDD", "VSS") if f"drop/{net}" not in names]
+    return drops, problems
+
+
+# The two levels' drops add on each rail, so each workload's sum is held to the whole 1.6%.
+def judge_sums(workload, figures_of):
+    worst = None
+    failed = False
+    problems = []
+    for net in ("VDD", "VSS"):
+        missing = [level for level in LIMIT_PCT if net not in figures_of.get(level, {})]
+        if missing:
+            problems.append(f"{workload} {net}: no figure of the {' and the '.join(missing)}, so no sum")
+            failed = True
+            continue
+        part = figures_of["partition"][net]
+        top = figures_of["top"][net]
+        total = part + top
+        over = total > TOTAL_LIMIT_PCT
+        failed |= over
+        worst = max(worst or 0.0, total)
+        print(f"{workload:10} {net}: partition {part:.3f}% + top {top:.3f}% = {total:.3f}% "
+              f"(limit {TOTAL_LIMIT_PCT:g}%){' OVER' if over else ''}")
+    return (None if problems else worst), failed, problems
 
 
 def session(name, out, timeout, settings, step):
@@ -49,7 +102,7 @@ def session(name, out, timeout, settings, step):
     if status != 0:
         problems.append(f"{name}: openroad exited with {status} (see {log})")
     text = log.read_text(errors="replace")
-    bad = re.findall(r"^(?:\[ERROR.*|Error.*|\[WARNING PSM-\d+\].*|.*\.spef line \d+.*)$", text, re.M)
+    bad = re.findall(r"^(?:\[ERROR.*|Error.*|\[WARNING PSM-\d+\].*|\[INFO PSM-0073\].*|.*\.spef line \d+.*)$", text, re.M)
     problems += [f"{name}: {line}" for line in bad[:3]]
     result = {}
     if report.exists():
@@ -99,7 +152,8 @@ def worst_drop(out, net):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="static IR drop of the scan shift workload at both levels")
+    parser = argparse.ArgumentParser(description="static IR drop of the scan shift workload at both levels, "
+                                     "and the sum of the levels' drops in both workloads")
     parser.add_argument("--part", help="sign-off output folder of cal_partition")
     parser.add_argument("--top", help="sign-off output folder of grysbok_cal")
     parser.add_argument("--part-odb", help="partition database in place of the folder's; parasitics then estimated")
@@ -111,13 +165,37 @@ def main():
     parser.add_argument("--vectorless", action="store_true", help="no activity file; never a sign-off figure")
     parser.add_argument("--config", default="signoff/grysbok_cal.toml")
     parser.add_argument("--levels", default="partition,top")
+    parser.add_argument("--workloads", default="functional,shift",
+                        help="functional takes both levels' figures from their sign-off runs; shift is solved here")
     parser.add_argument("--out", default="build/checks/shift_ir")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     levels = args.levels.split(",")
+    workloads = args.workloads.split(",")
     out = Path(args.out)
     estimates = []
+    if set(workloads) - {"functional", "shift"} or set(levels) - set(LIMIT_PCT):
+        print(f"FAIL shift-ir: cannot run, unknown workload or level in {args.workloads} {args.levels}")
+        return 1
+
+    # functional drops of both levels, from their sign-off runs
+    functional = {}
+    functional_problems = []
+    if "functional" in workloads:
+        for level, folder in (("partition", args.part), ("top", args.top)):
+            if folder is None:
+                functional_problems.append(f"{level}: no sign-off folder (--part, --top) for the functional drops")
+                continue
+            functional[level], found = signoff_drops(folder, level)
+            functional_problems += found
+    if "shift" not in workloads:
+        worst, failed, found = judge_sums("functional", functional)
+        for problem in functional_problems + found:
+            print(f"  {problem}")
+        figures = f"functional both levels {worst:.3f}% (limit {TOTAL_LIMIT_PCT:g}%)" if worst is not None else "no figure"
+        print(f"FAIL shift-ir: {figures}; shift workload left out, not a sign-off figure")
+        return 1
 
     # inputs
     inputs = {}
@@ -162,7 +240,7 @@ def main():
         odb, spef = inputs[level]
         return {"IR_ODB": odb, "IR_SPEF": spef or ""}
 
-    problems = []
+    problems = list(functional_problems)
     drops = {}
     copy_power = {}
 
@@ -219,6 +297,7 @@ def main():
     # judgement at the workload's power
     failed = bool(problems)
     worst_pct = {}
+    shift = {}
     for level in levels:
         for net in ("VDD", "VSS"):
             found = drops.get(level, {}).get(net)
@@ -228,18 +307,24 @@ def main():
                 continue
             drop, instance, x, y = found
             share = 100.0 * drop / SUPPLY_V
+            shift.setdefault(level, {})[net] = share
             worst_pct[level] = max(worst_pct.get(level, 0.0), share)
             over = share > LIMIT_PCT[level]
             failed |= over
             print(f"{level:9} {net}: {1e3 * drop:7.2f} mV, {share:.3f}% (limit {LIMIT_PCT[level]:g}%) "
                   f"at {instance} ({x}, {y}){' OVER' if over else ''}")
+    figures = ", ".join(f"{level} {worst_pct[level]:.3f}% (limit {LIMIT_PCT[level]:g}%)" for level in levels if level in worst_pct)
+
+    for workload, figures_of in (("functional", functional), ("shift", shift)):
+        if workload not in workloads:
+            continue
+        worst, over, found = judge_sums(workload, figures_of)
+        failed |= over
+        problems += found
+        if worst is not None:
+            figures += f"{', ' if figures else ''}{workload} both levels {worst:.3f}% (limit {TOTAL_LIMIT_PCT:g}%)"
     for problem in problems:
         print(f"  {problem}")
-    figures = ", ".join(f"{level} {worst_pct[level]:.3f}% (limit {LIMIT_PCT[level]:g}%)" for level in levels if level in worst_pct)
-    if len(worst_pct) == 2:
-        total = sum(worst_pct.values())
-        figures += f", both levels {total:.3f}% (limit {TOTAL_LIMIT_PCT:g}%)"
-        failed |= total > TOTAL_LIMIT_PCT
     if estimates:
         print(f"FAIL shift-ir: {figures or 'no figure'}; {'; '.join(estimates)}, not a sign-off figure")
         return 1

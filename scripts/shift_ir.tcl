@@ -50,6 +50,30 @@ if {$::env(IR_STEP) eq "power"} {
 }
 
 read_db $::env(IR_ODB)
+
+# The database keeps the resistances that set_layer_rc wrote for the wire estimates (Metal1 ten times the
+# kit's, the vias a tenth), so the grid is solved with the technology LEF's own values.
+set lef [open [lindex $kit_lefs 0]]
+set lef_resistance [dict create]
+set layer_name ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer_name $name
+  } elseif {[regexp {^END\s+(\S+)} $line -> name] && $name eq $layer_name} {
+    set layer_name ""
+  } elseif {$layer_name ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)\s*;} $line -> ohms]} {
+    dict set lef_resistance $layer_name $ohms
+  }
+}
+close $lef
+foreach name {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2} {
+  if {![dict exists $lef_resistance $name]} {
+    error "shift_ir: no resistance for $name in [lindex $kit_lefs 0]"
+  }
+  [[ord::get_db_tech] findLayer $name] setResistance [dict get $lef_resistance $name]
+  puts $report "RESISTANCE $name [dict get $lef_resistance $name]"
+}
+
 set instances [open $::env(IR_POWER_FILE)]
 set block [ord::get_db_block]
 set count 0
@@ -84,8 +108,10 @@ if {[info exists ::env(IR_BLOCK_POWER)]} {
   }
 }
 
-# The solver feeds a net over its block pins, so the given tap points become its only pins.
-proc feed_at {net_name points} {
+# The solver would feed a net over its block pins, so these become plain wires, and the tap points go to its
+# source file instead. A pin box that holds no node of the grid is dropped without a warning, as two of the
+# top's north VDD taps were, while a point in the source file is joined to the nearest node.
+proc feed_at {net_name points volts} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set dbu [$block getDbUnitsPerMicron]
@@ -99,49 +125,55 @@ proc feed_at {net_name points} {
       odb::dbBPin_destroy $pin
     }
   }
-  set term [lindex [$net getBTerms] 0]
-  if {$term eq ""} {
-    set term [odb::dbBTerm_create $net ${net_name}_tap]
-    $term setSigType [$net getSigType]
+
+  # the source file holds points on the net's top layer only
+  set top_level 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}]
+      }
+    }
   }
-  set pin [odb::dbBPin_create $term]
+  set path $::env(IR_OUT)/$net_name.sources
+  set file [open $path w]
   foreach point $points {
     lassign $point layer_name x y
     set layer [$tech findLayer $layer_name]
-    set x [expr {round($x * $dbu)}]
-    set y [expr {round($y * $dbu)}]
+    if {$layer eq "NULL" || [$layer getRoutingLevel] != $top_level} {
+      error "shift_ir: the tap $point is not on the top layer of $net_name"
+    }
     set under {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        if {![$box isVia] && [$box getTechLayer] eq $layer && [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax]
+            && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
           set under $box
-          break
         }
-      }
-      if {$under ne ""} {
-        break
       }
     }
     if {$under eq ""} {
       error "shift_ir: the tap $point lies on no $layer_name wire of $net_name"
     }
-    # a square of the strap's width, kept on the strap
-    set width [expr {min([$under xMax] - [$under xMin], [$under yMax] - [$under yMin])}]
-    set x0 [expr {max([$under xMin], min($x - $width / 2, [$under xMax] - $width))}]
-    set y0 [expr {max([$under yMin], min($y - $width / 2, [$under yMax] - $width))}]
-    odb::dbBox_create $pin $layer $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $width}]
+    set width [expr {min([$under xMax] - [$under xMin], [$under yMax] - [$under yMin]) / double($dbu)}]
+    puts $file "$x, $y, $width, $volts"
+    puts $::report "TAP $net_name $x $y $width"
   }
-  $pin setPlacementStatus FIRM
+  close $file
+  return $path
 }
 
+set volts [dict create VDD 1.2 VSS 0.0]
 foreach net_name {VDD VSS} {
-  set_pdnsim_net_voltage -net $net_name -voltage [expr {$net_name eq "VDD" ? 1.2 : 0.0}]
+  set_pdnsim_net_voltage -net $net_name -voltage [dict get $volts $net_name]
 }
 foreach net_name {VDD VSS} {
   if {[info exists ::env(IR_SOURCES_$net_name)]} {
-    feed_at $net_name $::env(IR_SOURCES_$net_name)
+    set sources [feed_at $net_name $::env(IR_SOURCES_$net_name) [dict get $volts $net_name]]
+    analyze_power_grid -net $net_name -voltage_file $::env(IR_OUT)/$net_name.voltage.csv -vsrc $sources
+  } else {
+    analyze_power_grid -net $net_name -voltage_file $::env(IR_OUT)/$net_name.voltage.csv
   }
-  analyze_power_grid -net $net_name -voltage_file $::env(IR_OUT)/$net_name.voltage.csv
   puts $report "SOLVED $net_name"
 }
 close $report
