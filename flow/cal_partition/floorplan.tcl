@@ -81,10 +81,13 @@ proc macro_size {inst_name} {
 
 # The accumulators form a 2x2 block at the east end of the south edge. The lower row is mirrored so that
 # its pins face up, and the upper row faces down, across a correlator channel that opens to the east.
-# A strip at the east edge is left for the sampler, the port registers and the control units.
+# A strip at the east edge in front of the channel is left for the sampler and the port registers.
+# Placement regions for the sequencer, register block and BIST engine in this strip, once across the
+# channel mouth and once beside the upper SRAM row in a strip of 260 um, crowded the channel mouth
+# (167 gcells over at global route in the second), so these units are placed freely (runs/partition_closure).
 set halo 40.0
 set channel 170.0
-set sampler_strip 260.0
+set sampler_strip 100.0
 set column_gap $halo
 lassign [macro_size [lindex $accumulators 0]] acc_width acc_height
 set block_east [snap [expr {$core_x1 - $sampler_strip}] $core_x0 $site_width]
@@ -117,32 +120,6 @@ foreach inst_name [concat $accumulators $jones] {
 # rows stop at the macros' halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The sequencer, register block and BIST engine drive the SRAMs' control pins, which face the channel.
-# Left free, they were placed north of the upper accumulator row beside the solver, and their nets and
-# the front clock crossed the row. They are kept in the east strip beside the channel mouth and the
-# upper row, and the east column is left to the sampler and the port cells.
-set region_x0 [expr {$block_east + $halo}]
-set region_x1 [expr {$core_x1 - 60.0}]
-set region_y0 [expr {$lower_y + $acc_height}]
-set region_y1 [expr {$upper_y + $acc_height + $halo}]
-set region [odb::dbRegion_create $block control]
-odb::dbBox_create $region [expr {round($region_x0 * $dbu)}] [expr {round($region_y0 * $dbu)}] \
-  [expr {round($region_x1 * $dbu)}] [expr {round($region_y1 * $dbu)}]
-set group [odb::dbGroup_create $region control]
-set region_area 0.0
-foreach inst [$block getInsts] {
-  if {[regexp {^u_(sequencer|regs|bist_engine|front_gate|bist_gate)/} [$inst getName]]} {
-    $group addInst $inst
-    set master [$inst getMaster]
-    set region_area [expr {$region_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  }
-}
-set region_fill [expr {$region_area / (($region_x1 - $region_x0) * ($region_y1 - $region_y0))}]
-puts [format "floorplan: control region %.0f x %.0f um, %.0f um2 of cells, %.0f%%" \
-  [expr {$region_x1 - $region_x0}] [expr {$region_y1 - $region_y0}] $region_area [expr {100 * $region_fill}]]
-if {$region_area == 0.0 || $region_fill > 0.6} {
-  error "floorplan: the control region holds [format %.0f $region_area] um2"
-}
 
 # Every port is on the east edge. The vector lane enters across the mouth of the correlator channel.
 set channel_low [expr {$lower_y + $acc_height}]

@@ -77,8 +77,9 @@ join_unit_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_overflow_gcells.rpt -allow_congestion
 
-# antennas, repaired on the final global routes
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing only. On the global routes of a floorplan tried with a
+# placement region, the incremental route that followed the repair's 60 diodes gave up the clock nets'
+# wide rule one net at a time, four in ten minutes, and was stopped.
 check_placement -verbose
 puts "groute: [llength [$block getInsts]] cells after repair, $placed_cells before"
 write_db $result_dir/7_groute.odb

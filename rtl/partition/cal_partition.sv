@@ -186,8 +186,19 @@ module cal_partition (
   logic [63:0]      bist_wdata;
 
   // clock gates
-  // The gates are held open during reset, because flops behind a closed gate would see neither the
-  // reset edge nor a clock edge in simulation when rst_n starts low.
+  // The gates are held open through reset and its first cycle after release, because flops behind a
+  // closed gate would see neither the reset edge nor a clock edge in simulation when rst_n starts low.
+  // A flop on the free clock opens them, since rst_n itself reaches the gates too late for their check.
+  logic reset_open;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
   logic front_clk;
   logic solver_clk;
   logic bist_clk;
@@ -195,19 +206,19 @@ module cal_partition (
 
   cal_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_enable || !rst_n),
+    .enable      (front_enable || reset_open),
     .test_enable (test_mode),
     .gated_clk   (front_clk)
   );
 
   cal_clock_gate u_solver_gate (
     .clk         (clk),
-    .enable      (solver_enable || !rst_n),
+    .enable      (solver_enable || reset_open),
     .test_enable (test_mode),
     .gated_clk   (solver_clk)
   );
 
-  assign bist_clock_enable = bist_run || !bist_idle || !rst_n;
+  assign bist_clock_enable = bist_run || !bist_idle || reset_open;
 
   cal_clock_gate u_bist_gate (
     .clk         (clk),
