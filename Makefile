@@ -139,6 +139,13 @@ part-early: $(PART_DIR)/5_3_place.odb
 ci:
 	bash scripts/ci.sh
 
+# the block bench on the RTL from random starts, seeds 4 to 16, and once on the gates that reset closed
+.PHONY: random-starts random-starts-bad
+random-starts:
+	bash tests/random_starts/run.sh 4 16
+random-starts-bad:
+	! bash tests/random_starts/run.sh 4 16 tests/cases/random_starts/gates_closed_in_reset.patch
+
 # both levels from the sources to GDS, their sign-off runs and the project's own checks
 .PHONY: signoff
 signoff:

@@ -236,6 +236,11 @@ partition is timed against the clock it actually receives.
 
 Functional clock gates are ``cal_clock_gate`` (``sg13g2_slgcp_1``). Their test
 enable forces them on in ``test_mode``, except for the generator's five gates.
+A partition's gates are also held open while its reset is low and for the first
+cycle after release, by a flop on the partition's free clock that its reset
+sets. The flops behind the gates then see clock edges during reset, as they
+need in simulation when the reset starts low. The partition's ``rst_n`` itself
+would reach the gates too late for their enable check.
 
 Crossings use ``cal_sync2`` two-flop synchronizers. The register bridge between
 the ring and core domains uses a request and acknowledge toggle pair with
@@ -305,6 +310,13 @@ ring and TAP logic at the core period, and that logic must be designed to close
 at 8.680 ns even though it runs at 25 MHz and 20 MHz in function. The
 falling-edge ``tdo`` flop gives half-period paths in capture.
 
+The muxes' test inputs are taken from the root of the top group's tree, not
+from its leaves, and a chain of delay buffers ahead of them is sized under the
+shift constraints until the mean clock arrival of the flops behind the muxes is
+within 0.25 ns of that of the top group's registers. Fed from the leaves, those
+flops followed the top group's registers by 2.8 ns in shift. Hold in shift and
+capture is repaired in the flow under those modes' constraints.
+
 Scan
 ----
 
@@ -338,7 +350,10 @@ simulation.
 
 The block has 16 chains. Chain ``i`` runs from ``scan_in[i]`` through a segment
 of the top, which pulses last, and then through segment ``i mod 4`` of
-partition ``i / 4`` to ``scan_out[i]``. The top-to-partition crossing is the only
+partition ``i / 4`` to ``scan_out[i]``. Each link into a partition passes an AND
+gate with ``scan_en`` (``g_scan_link``), so that outside shift the partition's
+scan input is 0 in the RTL and in the stitched netlist alike and no functional
+path ends there. The top-to-partition crossing is the only
 crossing and follows the rule above. Its setup window is one core period for
 p0 and four for p3, and its hold is met by construction. The four partitions are
 identical, so the chains are balanced to within 1% when the top's 16 segments
@@ -392,10 +407,12 @@ TopMetal1, but no top signal runs over a partition.
 Partition
 ~~~~~~~~~
 
-The partition outline follows from its macro area and the estimated cell area
-at 53% utilization (cells and macros over the core) and an aspect ratio of
-1.6:1. The floorplan script makes the same calculation from the synthesized
-cell area.
+The partition outline follows from its macro area and its cell area at 53%
+utilization (cells and macros over the core) and an aspect ratio of 1.6:1. The
+first estimate is given below. The floorplan script makes the same calculation
+from the scan netlist's cell area, which it scales by the growth to the final
+layout measured on the first routed partition (21%), so that the final layout
+lies at 53%.
 
 ============================= ================= =======================================================
 Quantity                      Value             Derivation
@@ -408,6 +425,10 @@ Core margin                   3.84 um, 3.78 um  eight sites east and west, one r
 Height                        1,145.34 um       the 1.6:1 outline around the core, rounded to 303 rows
 Width                         1,832.64 um       1.6 x height, on the 0.48 um site grid
 Utilization at this outline   53.2%
+Cell area (scan netlist)      439,000 um²       synthesized at two lanes, scan flops in place
+Core area (final)             2,314,800 um²     (macros + 1.21 x cells) / 0.53
+Height (final)                1,209.60 um       320 rows
+Width (final)                 1,935.36 um       4,032 sites
 ============================= ================= =======================================================
 
 In R0 the spine side is the south edge and the port side the east edge, which
@@ -421,7 +442,10 @@ registers, and the vector pins are placed on the east edge across the mouth of
 the channel. The Jones SRAM lies along the north edge of the core, centred over
 the accumulator block, in R0 with its pins down towards the solver, which
 occupies the band between the two. The register block, BIST engine, sequencer
-and weight queue take the west end and the east side above the SRAM block.
+and weight queue take the west end and the east side above the SRAM block,
+where the placer puts them. The SRAMs' control pins lie at the middle of each
+macro's channel edge, so nets from these units to the upper row's pins cross
+that row.
 
 Macros are placed only in R0, MX, MY or R180, and each macro has a halo of
 40 um. A two-port macro has a signal pin every 1.8 um along its lower edge on
@@ -464,13 +488,14 @@ Outline
 ================= ============================================================= ===========
 Direction         Sum                                                           Size
 ================= ============================================================= ===========
-East-west         2 x 1,911.36 + 300 um                                         4,122.7 um
-North-south       20 + 1,194.48 + 322.9 + 1,194.48 + 20 um                      2,751.8 um
+East-west         2 x 1,935.36 + 300 um                                         4,170.7 um
+North-south       20 + 1,209.60 + 322.9 + 1,209.60 + 20 um                      2,782.1 um
 ================= ============================================================= ===========
 
-The partition outline is the placed one (1,911.36 x 1,194.48 um), about twice
-the area of the estimate because the partition holds about twice the planned
-instances.
+The partition outline (1,935.36 x 1,209.60 um, 2.341 mm²) is sized for 53%
+of the final layout, as derived under Partition above. It is 1.12 times the
+area of the first estimate's outline, because the partition holds about twice
+the planned instances, whose mean area is smaller than estimated.
 
 The lanes run about 1.3 mm from the north pins to the spine register, and
 about 0.5 mm from there to the channel mouths of p2 and p3. The beam and weight

@@ -22,6 +22,7 @@ step() {
 }
 
 # A sign-off verdict of OPEN exits 0 and leaves its misses in signoff/pending.
+step random-starts make random-starts
 step partition-flow make part-final
 step partition-signoff signoff run signoff/cal_partition.toml -j 8 --out build/signoff/cal_partition
 step top-flow make top-final
