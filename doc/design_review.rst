@@ -297,3 +297,77 @@ Review of the revised architecture
        the west pins two tracks apart.
      - top global route with no overflow (run ``top_groute_tracks``)
      - passed
+
+Closure changes
+---------------
+
+The changes made to close the first full pass were reviewed against the
+requirements and the changed specification by a reviewer new to the design:
+the partition outline and the control-unit regions that were tried, the
+partition clock gates held open in reset, the scan link gates, the test-mode
+clock tap and its delay chain, and repair without ``sg13g2_buf_1`` on scaled
+wire estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - The delay chain ahead of the clock muxes' test inputs can only add
+       delay. If the flops behind the muxes already follow the top group's
+       registers, the stage inserts nothing and still writes its database.
+     - serious
+     - The stage fails when the mean arrival of the flops behind the muxes
+       stays more than 0.25 ns from the top group's registers.
+     - the top's test clock stage (offset -0.036 ns after five buffers)
+     - passed
+   * - R2
+     - The flow repairs hold only under its own constraints, which leave hold
+       out across the ring, TAP and core clocks. In shift and capture these
+       flops share the top group's clock, so those paths go unrepaired.
+     - serious
+     - Hold is repaired after the flow's mode in shift and in capture, each in
+       a session of its own at the fast corner.
+     - the top's hold stages (shift -0.061 to +0.051 ns), sign-off ``slack``
+     - open
+   * - R3
+     - One chain feeds both muxes and balances the mean of all flops behind
+       them, so the TCK flops, the falling-edge ``tdo`` among them, can stay
+       off by the difference between the two trees.
+     - moderate
+     - The stage prints each mux's mean (TCK +0.001 ns, ring -0.053 ns).
+     - sign-off ``clocks`` port skew in shift and capture
+     - open
+   * - R6
+     - The larger block moves its edge 30 um north, but the sign-off power
+       taps kept the old positions.
+     - moderate
+     - The taps in the sign-off configuration follow the grid stage's
+       ``power_sources.txt``.
+     - sign-off ``ir``
+     - open
+   * - R9
+     - The reset change is exercised only by a script outside every target.
+     - minor
+     - ``make random-starts`` is a step of ``make signoff``, with a bad input
+       (``make random-starts-bad``).
+     - ``make random-starts`` (130 of 130 runs), bad input 35 of 130 failing
+     - passed
+   * - R4, R5, R7, R8, R10, R11, R12
+     - Scaled estimates also scale the global-route and clock-wire estimates;
+       the outline's growth factor predates the new repair settings; the tap
+       wire is unbuffered when no chain buffer goes in; units far from the
+       solver; one free clock edge after reset release; one crossing entry
+       names only the TAP; ``sg13g2_buf_1`` is also barred from hold repair.
+     - moderate and minor
+     - Not changed. Each is judged on the rebuilt layouts: utilization, slew
+       on the tap wire, setup into the solver, the crossings check and the
+       hold-buffer share.
+     - sign-off runs of both levels, own checks
+     - open

@@ -688,19 +688,22 @@ Status
 
 The RTL is frozen at commit ``416a38d`` (merge queue beats written through
 fixed part-selects). Every later RTL change names its reason in the commit: a
-report, a review finding or a failing test. The outline above is the placed
-one of the first full pass.
+report, a review finding or a failing test. Two have been made since.
 
-One change is known to be needed. The sign-off check of the final partition
-netlist against the RTL finds 201 of 3,153 registers whose next states differ,
-because synthesis re-encodes the state machines of the BIST engine and the
-sequencer and renames the accumulator arrays of the normal-matrix accumulator
-and the term engine. The state registers will keep their written encoding and
-the arrays become packed vectors.
+The partitions' clock gates are held open in reset (see Clocks). The reason is
+the gate-level bench from random starts, which failed 15 of 20 runs: a
+partition's reset comes from a top register, and when it starts low the flops
+behind the closed front-clock gate saw neither a reset edge nor a clock edge,
+so the sampler kept a random ``sample_valid``. The block bench on the RTL from
+random starts (``make random-starts``, seeds 4 to 16) fails 35 of 130 runs
+without the change and passes all with it.
 
-A second is needed from the gate-level bench (``signoff run``'s gatesim on the
-top, runs from random starts). A partition's reset comes from a top register,
-and while it is low the partition's gated clocks are closed, so in simulation a
-reset that starts low gives the flops behind the front-clock gate neither a
-reset edge nor a clock edge, and the sampler keeps a random ``sample_valid``.
-The partitions' clock gates will be open while their reset is low.
+The links of the scan chains into the partitions pass gates with ``scan_en``
+(see Scan). The reason is the sign-off of the first routed top, where the TAP's
+``dr[36]`` reached ``u_part0``'s scan input in the functional modes (hold
+-2.738 ns), and the equivalence checks compared the partitions' scan inputs,
+which stitching rewires, as macro inputs.
+
+The state encodings and register arrays that the sign-off's check against the
+RTL found renamed (201 of 3,153 registers) are kept by synthesis settings
+(``flow/cal_partition/canonicalize.tcl``), not by an RTL change.
