@@ -48,6 +48,7 @@
       "rtl/top/cal_merge_queue.sv",
       "rtl/top/cal_ring_node.sv",
       "rtl/top/cal_shift_clock_gen.sv",
+      "rtl/top/cal_scan_link.sv",
       "rtl/top/cal_tap.sv",
       "rtl/top/cal_vector_dealer.sv",
       "rtl/top/cal_weight_merge.sv",
