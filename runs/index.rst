@@ -171,6 +171,19 @@ cell area without the macros.
      - 0 (sign-off drc, main rule sets; extra sets not run)
      - 545,791
 
-In progress: :doc:`top_rebuild` (calibrated wire estimates, spine edge rows,
-scan port budgets, long-net diodes), stopped in detailed route by the end of
-its session; no sign-off figures yet.
+   * - :doc:`partition_closure` (whole sign-off)
+     - cal_partition
+     - GDS
+     - see record
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - 543,164
+
+:doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
+budgets, long-net diodes) was stopped in detailed route by the end of its
+session; its flow changes were taken into :doc:`top_closure`, which is in
+progress: global route with 430 gcells over, detailed route running when this
+table was written, no sign-off figures yet.

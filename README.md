@@ -10,24 +10,35 @@ vectors to the partitions, carries the beam bus through three register stages,
 merges the weights onto a 128-bit valid/ready port, and holds the ring node, an
 IEEE 1149.1 TAP and memory BIST for all twenty SRAMs.
 
-![routed partition](runs/images/cal_partition_route.png)
+![routed partition](runs/images/cal_partition_closure.png)
 
-Routed `cal_partition` (run `partition_route`, colours by unit, SRAMs grey): the
-Jones SRAM along the north edge, the four accumulator SRAMs in two rows at the
-east end of the south edge with the correlator in the channel between them,
-the solver north of them, and every port on the east edge.
+Routed `cal_partition` (run `partition_closure`, colours by unit, SRAMs grey,
+north at the top): the Jones SRAM along the north edge, the four accumulator
+SRAMs in two rows at the east end of the south edge with the correlator in
+the channel between them, the solver north of them, and every port on the
+east edge.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `416a38d`. Both
-levels have been taken through scan, clock tree, detailed routing and GDS. The
-partition has had three whole `signoff run`s (two on its final database). The
-top has had a whole run (run `top_final`) that ended `SIGNOFF OPEN`, with the
-kit's extra DRC rule sets left out as a release leaves them out over 10,000
-cells; an earlier run with them was stopped after 3.7 hours in one of those
-sets (see `signoff/pending`, row `top_drc_extra`). The top's antenna
-repair did not converge, so its GDS is the clean route with 459 antenna nets. Every miss
-stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL was frozen at commit `416a38d`; two
+changes have been made since, each named in its commit with its reason: the
+partitions' clock gates are held open in reset (the gate-level bench from
+random starts), and the scan links into the partitions pass AND gates with
+`scan_en` (a functional path into a partition's scan input, and the
+equivalence checks' tool rows).
+
+The partition was rebuilt on an outline at 53% of its final layout and had a
+whole `signoff run` on its final database (run `partition_closure`): every
+timing, equivalence, RTL, gate-level, IR, LVS and mutant check passes; it is
+open in `electrical` (25 slew and 14 capacitance pins) and `clocks` (10 clock
+pins over the slew limit at typical), on nets that cross the upper SRAM row.
+
+The top was rebuilt on that partition (run `top_closure`) and is in detailed
+routing; it has no sign-off run yet. The top's rows in `signoff/pending` and
+the top's figures below are those of its first build (run `top_final`), whose
+misses the rebuild addresses: the grid, the scan links, the test-mode clocks
+and the hold in test modes. Every miss stands in `signoff/pending` with its
+figure.
 
 ![routed top](runs/images/grysbok_cal_final.png)
 
@@ -40,13 +51,13 @@ four partitions.
 | Vector step at two lanes | at most 112 / L + 1.67 = 57.67 cycles | 57 cycles | bench `test=workload` |
 | Correlator lanes | 2 to 4, nearest 17,000 instances | 2 | `partition_lanes` |
 | 2x2 inversion | at most 28 cycles | 25 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 53% | 1.600 at 54.3% | `partition_route` |
-| Partition size | about 17,000 instances (estimate) | 38,872 placed cells | `partition_route` (open) |
-| Partition setup, slow, all modes | closed | -0.171 ns, one endpoint | `partition_route` (open) |
-| Partition hold, fast, all modes | closed | +0.019 ns | `partition_route` |
-| Partition slew and capacitance | Liberty and SDC limits | 140 slew and 65 capacitance pins over | `partition_route` (open) |
+| Partition outline | 1.6:1 at 53% +- 1 point, 2.296 to 2.384 mm² | 1.600 at 53.47%, 1935.36 x 1209.60 um (2.341 mm²) | `partition_closure` |
+| Partition size | 64,000 cells (limit; estimate 17,000 instances) | 29,655 synthesized | `partition_closure` |
+| Partition setup, slow, all modes | closed | closed | `partition_closure` |
+| Partition hold, fast, all modes | closed | closed | `partition_closure` |
+| Partition slew and capacitance | Liberty and SDC limits | 25 slew and 14 capacitance pins over | `partition_closure` (open) |
 | Partition static IR drop, workload | 1.0% of the 2% budget | 0.062% | `partition_route` |
-| Partition hold buffers | under 10% of cell area | 3.07% | own check `hold-buffers` |
+| Partition hold buffers | under 10% of cell area | 3.43% | own check `hold-buffers`, `partition_closure` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_route` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 0 | `top_groute_tracks` |
