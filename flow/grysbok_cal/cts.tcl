@@ -28,6 +28,33 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -repair_clock_nets
 split_clock_loads 8
 
+# The tree builder clones a clock gate whose registers lie in distant clusters. It cloned the top group's
+# shift gate twice on one build and hung 791 registers at the ends of the spine on the clones, off the
+# generated clock and about 3 ns ahead of the rest, which took 4,001 hold buffers at the ports. Each clone's
+# tree is hung back on the gate's own output and removed, and its tree is delayed below to match.
+set clone_roots {}
+foreach inst [$block getInsts] {
+  if {![string match clone* [$inst getName]] || ![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  regsub {^clone_[0-9]+_} [$inst getName] {} original_name
+  set original [$block findInst $original_name]
+  if {$original eq "NULL"} {
+    error "cts: no gate $original_name for its clone [$inst getName]"
+  }
+  set clone_net [[$inst findITerm GCLK] getNet]
+  set original_net [[$original findITerm GCLK] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $original_net
+    lappend clone_roots [list [$iterm getInst] [$iterm getMTerm]]
+  }
+  puts "cts: clone [$inst getName] removed, its tree hung on $original_name"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $clone_net
+}
+
 # the test inputs at the root
 foreach input $test_inputs {
   lassign $input iterm net
@@ -130,6 +157,58 @@ estimate_parasitics -placement
 set view_dir $result_dir/views
 set view_latency [dict create \
   slow [view_clock_latency $view_dir/cal_partition_slow.lib] fast [view_clock_latency $view_dir/cal_partition_fast.lib]]
+
+# the trees of removed gate clones, each delayed to the mean arrival of the top group's registers
+proc subtree_arrival {root_inst} {
+  set sum 0.0
+  set count 0
+  set pending [list [[$root_inst findITerm X] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+        set name [string map {[ \\[ ] \\]} [string map {\\ ""} "[$inst getName]/CLK"]]
+        set sum [expr {$sum + [pin_arrival $name clk_gate_top slow]}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "cts: no registers below [$root_inst getName]"
+  }
+  return [expr {$sum / $count}]
+}
+foreach root $clone_roots {
+  lassign $root inst mterm
+  set pin_name [string map {\\ ""} "[$inst getName]/[$mterm getName]"]
+  set count 0
+  set offset [expr {[mean_clock_arrival clk_gate_top slow] * 1e-9 - [subtree_arrival $inst]}]
+  puts [format "cts: tree below %s %.3f ns ahead of the top group's registers" [$inst getName] [expr {$offset * 1e9}]]
+  set step 0.0
+  while {$offset > $step / 2.0} {
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $pin_name]] -load_pins [get_pins $pin_name] \
+      -buffer_name clkdelay_clone_${count}_[string map {/ _} [$inst getName]] -net_name clkdelay_clone_net \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    estimate_parasitics -placement
+    incr count
+    set next [expr {[mean_clock_arrival clk_gate_top slow] * 1e-9 - [subtree_arrival $inst]}]
+    if {$offset - $next > 0.0} {
+      set step [expr {$offset - $next}]
+    }
+    set offset $next
+    if {$count > 60} {
+      error "cts: the chain ahead of [$inst getName] does not converge"
+    }
+  }
+  puts [format "cts: %d delay buffers ahead of %s, offset now %.3f ns" $count [$inst getName] [expr {$offset * 1e9}]]
+}
+
 report_offsets
 set chains [dict create top [balance_chain u_shift_clock/u_gate_top/u_gate clkdelay_top {least_partition_offset slow}]]
 foreach k {0 1 2 3} {
