@@ -174,13 +174,13 @@ cell area without the macros.
    * - :doc:`partition_closure` (whole sign-off)
      - cal_partition
      - GDS
-     - see record
-     - see record
-     - see record
-     - see record
+     - 29,655 synthesized
+     - +0.125
      - 0
-     - see record
-     - 543,164
+     - +0.058
+     - 0
+     - 0 (sign-off drc)
+     - 544,775
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -86,4 +86,44 @@ not in state 1`` after ``CTRL.start``. With the change, 130 of 130 pass.
 Sign-off
 --------
 
-The whole run is quoted in ``runs/excerpts/cal_partition_signoff_4.txt``.
+``signoff run signoff/cal_partition.toml -j 8 --record`` on the final
+database took 61 minutes, most of it in ``drc`` (3,667 s). It ended ``SIGNOFF
+FAIL`` with 25 checks passed. ``slack`` and ``rtl`` failed only because the
+pending rows for their old misses found nothing to fail under (``nothing fails
+under the pending row``), so both rows were removed. ``electrical`` and
+``clocks`` are open::
+
+    FAIL  slack        78 of 79 items passed, 571 s
+            fail pending/*: nothing fails under the pending row cal_partition:slack: remove the row
+    FAIL  rtl          7 of 8 items passed, 1911 s
+            fail pending/*: nothing fails under the pending row cal_partition:rtl: remove the row
+            note: not a full proof: 23 of 11060 compare points rest on 20000 random cycles
+    OPEN  electrical   21 of 37 items passed, 569 s
+            fail slew/func/slow_1p08V_125C: 25 pins over; worst u_solver/_2585_/B 2.686 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 14 pins over; worst g_acc[0].u_sram/b_rdata[14]$_DFF_P_/Q 422 fF (at most 300)
+    OPEN  clocks       16 of 20 items passed, 899 s
+            fail slew/func/typ_1p20V_25C: 320.41 ps (at most 150), g_acc[0].u_sram/b_rdata[22]$_DFF_P_/CLK; 10 of 3143 pins over
+
+========================== ======================================= ======================================
+Check                      partition_route (third run)              partition_closure
+========================== ======================================= ======================================
+Outline                    1911.36 x 1194.48 um, 54.24%            1935.36 x 1209.60 um, 53.47%
+Setup at slow              -0.171 ns, one endpoint                  +0.125 ns
+Hold at fast               +0.019 ns                                +0.058 ns
+Slew, capacitance          140 and 65 pins over                     25 and 14 pins over
+Clock-pin slew, typical    4 pins, 288.6 ps                         10 pins, 320.4 ps
+RTL against the netlist    201 of 3,153 registers differ            every register matches
+Gate-level bench           passed                                   20 of 20 runs from random starts
+Static IR drop, VDD        0.062%                                   0.055% (limit 1%)
+Mutants                    26 of 30, 15 of 20                       26 of 30, 15 of 20
+DRC, LVS, antennas         clean                                    clean
+Die area goal              not set                                  2.341 mm² (2.296 to 2.384)
+========================== ======================================= ======================================
+
+The remaining slew, capacitance and clock-slew pins lie on nets that cross
+the upper accumulator row: the control units' nets to the SRAMs' control
+pins, and the port B read registers of ``g_acc[0]`` to the solver. The ECO's
+electrical repair sizes on the Steiner estimate, which runs over the row,
+while the routes go round it.
+
+The whole run is quoted in ``runs/excerpts/cal_partition_signoff_3.txt``.

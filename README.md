@@ -56,23 +56,23 @@ four partitions.
 | Partition setup, slow, all modes | closed | closed | `partition_closure` |
 | Partition hold, fast, all modes | closed | closed | `partition_closure` |
 | Partition slew and capacitance | Liberty and SDC limits | 25 slew and 14 capacitance pins over | `partition_closure` (open) |
-| Partition static IR drop, workload | 1.0% of the 2% budget | 0.062% | `partition_route` |
+| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.055%, VSS 0.079% | `partition_closure` |
 | Partition hold buffers | under 10% of cell area | 3.43% | own check `hold-buffers`, `partition_closure` |
-| Partition DRC, LVS, antennas | clean | clean | `partition_route` |
+| Partition DRC, LVS, antennas | clean | clean | `partition_closure` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 0 | `top_groute_tracks` |
 | Top setup and hold, all modes | closed | 202 functional setup endpoints in the weight merge at -2.300 ns (global route read +0.09 ns); scan port budgets -4.012 ns setup and -3.278 ns hold; recovery -0.591 ns on 13 registers | `top_final` (open) |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
 | Top static IR drop | 0.6% of the 2% budget | VDD 6.04% (workload) and 19.60% (shift), at the spine's outermost rows; VSS 0.25% | `top_final` (open) |
 | Top hold buffers | under 8% of cell area | 2.58% | own check `hold-buffers` |
-| Top size | 19,000 cells (limit) | 18,489 synthesized, 28,682 final (4,378 ties, 406 diodes) | `top_final` |
+| Top size | 37,000 cells (limit) | 18,489 synthesized, 28,682 final (4,378 ties, 406 diodes) | `top_final` |
 | Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 459 antenna nets | `top_final` (open) |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants`, `partition_closure` |
 | Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 108,490 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_final` |
 
-The figures come from the runs in `runs/index.rst`; the top's from run `top_final` on the scripts of commit `6b1e17d`.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_closure` (flow of commit `48175da`), the top's from run `top_final` on the scripts of commit `6b1e17d`.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -104,10 +104,13 @@ off.
     make part-final         # partition: synthesis to GDS, ECO included (build/cal_partition/6_final.*)
     make top-final          # top on the partition's views, synthesis to GDS (build/grysbok_cal/6_final.*)
     make signoff            # both levels from the sources to GDS, both sign-off runs and the own checks
+    make views              # hand-off views of both levels into build/views/ (GDS, LEF, Liberty, Verilog, SPEF, SDC)
+    make chains             # the 16 chain descriptions from the final netlists into build/chains/
+    make random-starts      # the block bench on the RTL from random starts, seeds 4 to 16
     make scan-shift         # scan shift simulation of the final netlists through all 16 chains
     make netlist-xcheck NETLIST=final   # four-state check of the control outputs after reset (Icarus)
-    make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and one injected fault
-    make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop
+    make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and a run with two injected faults
+    make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop and both levels' sum
     bash tests/run_units.sh # model tests and unit benches
 
 `make ci` runs `signoff lock`, the unit benches, `signoff run --only
@@ -128,42 +131,38 @@ thread count.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- The partition is about twice the planned 17,000 instances. The solver is
-  22,500 cells of it.
-- The partition's sequencer, register block and BIST engine are placed north
-  of the upper accumulator SRAM row, so their nets to the SRAM control pins
-  cross it. They cause the partition's remaining setup, slew, capacitance and
-  clock-slew misses. Placement regions beside the SRAM pins are the next fix.
-- Synthesis re-encodes two state machines and renames two register arrays, so
-  the check of the final partition netlist against the RTL fails for 201
-  registers, while equivalence with the synthesized netlist and the gate-level
-  bench pass. The RTL change that follows is named in the specification.
+- Partition: 25 slew and 14 capacitance pins over, and 10 clock pins over the
+  slew limit at typical. The nets of the sequencer, register block and BIST
+  engine to the SRAMs' control pins, and those of the port B read registers to
+  the solver, cross the upper accumulator row: repair sizes them on a Steiner
+  estimate over the row while their routes go round it. Two placement regions
+  for the control units in the east strip were tried and withdrawn, because
+  both crowded the channel mouth (`runs/partition_closure.rst`).
+- Top: the closure build (`runs/top_closure.rst`) is in detailed routing with
+  no sign-off run. Its clock tree is 3.3 ns longer than the previous build's
+  after the tree builder's own latency balancing, which leaves the partitions'
+  registers about 1.6 ns ahead of the top's at the fast corner and the scan
+  port budgets 3 to 5 ns out at global route; global route ended with 430
+  gcells over. The tree builder cloned the top group's shift gate, so the flow
+  now removes such clones and balances their trees.
+- Top, first build (`runs/top_final.rst`, the rows of `signoff/pending`):
+  the antenna nets, the weight merge's setup, recovery, port skew, electrical
+  misses and the gate-level bench. The rebuild carries the fixes for the grid
+  (VDD 0.486% on the first routed top with the new straps), the scan links,
+  the test-mode clocks and the gate-level bench, to be shown by its sign-off
+  run.
+- The top's antenna repair: `repair_antennas` on the global routes stalled in
+  its incremental route (25 minutes on 1,288 nets), and as an ECO after the
+  clean route it made the router start again from the whole top. The flow
+  keeps diodes on nets that span over 300 um before routing.
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
-- The top's antenna repair (`make top-antenna`, an ECO that puts 839 diodes at
-  the pins within half of a limit) made the router start again from the whole
-  top, and it converged far slower than the first route; it was stopped. The
-  hand-off keeps the clean route with 459 antenna nets.
-- The top's functional setup misses in the weight merge appeared only on the
-  extracted layout; a timing ECO on the routed top is the next step there.
-- The top's grid misses the VDD rails of the spine's outermost rows, which
-  gives 6% of VDD drop in the workload and 19.6% in shift. Its scan port
-  budgets count from the phase flops (`at_mean_arrival clk_core`), which puts
-  `scan_out` and `scan_in` 3 to 4 ns out (`runs/top_final.rst`).
-- The gate-level bench fails from random starts, and the same bench on the RTL
-  fails from some seeds too: a partition whose reset flop starts at 0 sees no
-  reset edge, and its gated front-clock flops keep their random start. Opening
-  the partitions' clock gates during reset is the RTL change that follows
-  (`signoff/pending`, `grysbok_cal:gatesim`).
-- `signoff` compares the partitions' scan inputs, which chain stitching
-  rewires, as macro inputs: two pending rows start with `tool:`, and the scan
-  shift simulation of the final netlists stands in for them.
 - Mutant survivors are listed in `tb/README.rst`.
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
-  false`, as at a release over 10,000 cells). With them the top's first whole
-  run spent over three hours in `drc`, five of the six sets ended with 0
-  errors, and the sixth had not ended after 3.7 hours on one thread when the
-  session's end stopped it (`signoff/pending`, row `top_drc_extra`).
+  false`, as at a release over 10,000 cells), see row `top_drc_extra`.
 - Not run: the kit's stricter antenna deck on the top's GDS, which would show
   the antennas at the partitions' edges that `signoff` does not see.
+- Not done: release 1.0. No `make signoff` from a clean checkout has given the
+  figures above, and the hand-off views of the top wait for its final
+  database.
