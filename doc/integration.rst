@@ -296,8 +296,10 @@ Step Scan                                    Effect
 
 After BIST every subband restarts from identity, and a new integration starts
 only when software starts one. ``make netlist-bist NETLIST=final`` runs this
-sequence through the TAP on the final netlists of both levels, and once with a
-fault in a macro model, which it reports (run ``top_final``). The same scans
+sequence through the TAP on the final netlists of both levels, counts every
+macro's BIST reads and writes, and runs once more with a stuck bit in one macro
+model of each SRAM kind, both of which it must report (netlists of run
+``top_final``). The same scans
 serve the chip test. Using one TAP sequence for simulation and for the device
 follows the verification strategy of *A System Verification Strategy Based on
 the BST Infrastructure* (section 3, The verification strategy).

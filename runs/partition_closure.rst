@@ -120,10 +120,19 @@ DRC, LVS, antennas         clean                                    clean
 Die area goal              not set                                  2.341 mm² (2.296 to 2.384)
 ========================== ======================================= ======================================
 
+With the two rows removed, ``signoff run --only slack,rtl`` on the same
+database passed both (78 of 78 and 7 of 7 items; 23 of 11,060 compare points
+of ``rtl`` rest on random cycles, in the term engine's product registers).
+
 The remaining slew, capacitance and clock-slew pins lie on nets that cross
 the upper accumulator row: the control units' nets to the SRAMs' control
 pins, and the port B read registers of ``g_acc[0]`` to the solver. The ECO's
 electrical repair sizes on the Steiner estimate, which runs over the row,
-while the routes go round it.
+while the routes go round it. Two probes on the final database looked for an
+estimate that shows them before extraction: the placement estimate reports no
+slew or capacitance violator, and neither does the global-route estimate, in an
+incremental session or after a fresh global route, because the detailed routes
+leave the router's estimate without routes to most pins (EST-0026 on over
+1,000 pins). They were not taken into the ECO.
 
 The whole run is quoted in ``runs/excerpts/cal_partition_signoff_3.txt``.

@@ -12,7 +12,7 @@ set_dont_use $repair_dont_use
 
 # In test_mode the ring and TAP flops take the top group's clock through their muxes. As sinks of that
 # tree the muxes' test inputs arrive with its registers, and the flops behind them follow 2.8 ns later in
-# shift (runs/partition_closure), so the test inputs are taken off before the tree is built and tapped at
+# shift (runs/top_closure), so the test inputs are taken off before the tree is built and tapped at
 # its root, behind a buffer beside the shift gate that drives the wire to the muxes.
 set test_inputs {}
 foreach mux {u_tck_clock_mux/u_mux u_ring_clock_mux/u_mux} {
