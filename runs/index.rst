@@ -185,5 +185,5 @@ cell area without the macros.
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its
 session; its flow changes were taken into :doc:`top_closure`, which is in
-progress: global route with 430 gcells over, detailed route running when this
-table was written, no sign-off figures yet.
+progress: global route with 430 gcells over, detailed route at 779 violations
+after eleven iterations when its session ended, no sign-off figures yet.

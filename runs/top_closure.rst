@@ -83,8 +83,10 @@ Figures
     hold       flow -0.395 -> +0.054 (1,030 buffers), shift -0.684 -> +0.054 (25), capture met
     groute     430 gcells over (top_rebuild 197); setup -5.362 tns -152.4, on the flow's own bound
                from scan_in into the TAP with test_mode low; scan_out -3.46
-    droute     violations 37,087 after the first pass, 28,713, 17,541, 15,957 after the third
-               iteration
+    droute     violations 37,087 after the first pass, then 28,713, 17,541, 15,957, 3,822,
+               2,900, 2,306, 2,029, 1,986, 1,911, 1,778 and 779 after the eleventh
+               iteration (about two and a half hours on twelve threads, beside the partition's
+               sign-off run and CI)
 
 .. image:: images/grysbok_cal_closure_congestion.png
 
@@ -98,5 +100,8 @@ Open
   the top's at the fast corner. The port budgets that count from the chain
   ends (``scan_in``, ``scan_out``) read 3 to 5 ns out at global route.
 - Global route ends with 430 gcells over and detailed routing converges
-  slowly. This record is updated when the route and the hand-off end.
+  slowly: most violations after the first pass were Metal2 shorts and spacing
+  (8,295 and 3,557 after the third iteration). The end of the session stopped
+  the route at 779 violations, so there is no routed top, hand-off or
+  ``make views`` of the top from this build.
 - No sign-off run of this top exists yet.

@@ -33,8 +33,9 @@ timing, equivalence, RTL, gate-level, IR, LVS and mutant check passes; it is
 open in `electrical` (25 slew and 14 capacitance pins) and `clocks` (10 clock
 pins over the slew limit at typical), on nets that cross the upper SRAM row.
 
-The top was rebuilt on that partition (run `top_closure`) and is in detailed
-routing; it has no sign-off run yet. The top's rows in `signoff/pending` and
+The top was rebuilt on that partition (run `top_closure`); its detailed route
+reached 779 violations after eleven iterations and was stopped, so it has no
+routed database or sign-off run yet. The top's rows in `signoff/pending` and
 the top's figures below are those of its first build (run `top_final`), whose
 misses the rebuild addresses: the grid, the scan links, the test-mode clocks
 and the hold in test modes. Every miss stands in `signoff/pending` with its
@@ -138,8 +139,8 @@ short:
   estimate over the row while their routes go round it. Two placement regions
   for the control units in the east strip were tried and withdrawn, because
   both crowded the channel mouth (`runs/partition_closure.rst`).
-- Top: the closure build (`runs/top_closure.rst`) is in detailed routing with
-  no sign-off run. Its clock tree is 3.3 ns longer than the previous build's
+- Top: the closure build (`runs/top_closure.rst`) stopped in detailed routing
+  at 779 violations, with no sign-off run. Its clock tree is 3.3 ns longer than the previous build's
   after the tree builder's own latency balancing, which leaves the partitions'
   registers about 1.6 ns ahead of the top's at the fast corner and the scan
   port budgets 3 to 5 ns out at global route; global route ended with 430
