@@ -469,8 +469,11 @@ trunk. All 514 wires run down the trunk, because the samplers of p0 and p1 sit
 near the spine, and beside the port fields of p0 and p1 they meet the weight,
 register and BIST wires on their way to the centre. Up to 759 nets then cross
 the north trunk and 688 the south trunk. On two vertical layers at 0.48 um and
-60% use, 750 wires need 750 / 0.6 / 2 x 0.48 = 300 um, so the trunks are
-300 um wide. Below the spine the south trunk carries the 258 wires of lanes 2
+60% use, 750 wires need 750 / 0.6 / 2 x 0.48 = 300 um. The trunks are
+340 um wide (340.32 um in whole sites): at 300 um their Metal2, Metal4 and
+TopMetal1 were full at global route, since the count leaves out the trunks'
+own cells, the clock tree and the hold buffers (runs top_closure and
+top_closure_2). Below the spine the south trunk carries the 258 wires of lanes 2
 and 3 and the wires of the south pins.
 
 The spine carries 396 wires east-west on Metal3 and Metal5 over its whole
@@ -478,8 +481,9 @@ length: the beam bus (256 data bits and ``beam_in_valid``) and the merged
 weight stream (``wt_valid``, ``wt_data``, ``wt_tag`` and ``wt_ready``, 139
 wires). Just east of the trunks the wiring of the merge queues, the BIST
 sequencer and the register bridge joins them, about 891 nets in all. At the
-0.42 um pitch of these layers and 60% use they need 312 um, so the spine is
-320 um high (322.9 um in whole rows). The west edge of the spine takes the 396
+0.42 um pitch of these layers and 60% use they need 312 um. The spine is
+335 um high (338.0 um in whole rows), after its centre was over on Metal3 and
+Metal5 at 320 um. The west edge of the spine takes the 396
 pins of the beam input and weight port, two tracks apart.
 
 Outline
@@ -488,8 +492,8 @@ Outline
 ================= ============================================================= ===========
 Direction         Sum                                                           Size
 ================= ============================================================= ===========
-East-west         2 x 1,935.36 + 300 um                                         4,170.7 um
-North-south       20 + 1,209.60 + 322.9 + 1,209.60 + 20 um                      2,782.1 um
+East-west         2 x 1,935.36 + 340.32 um                                      4,211.0 um
+North-south       20 + 1,209.60 + 338.0 + 1,209.60 + 20 um                      2,797.2 um
 ================= ============================================================= ===========
 
 The partition outline (1,935.36 x 1,209.60 um, 2.341 mm²) is sized for 53%

@@ -113,7 +113,9 @@ reason = "scan path from the TAP-domain head of a chain into a partition segment
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).
 [power]
-sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2779.58], ["TopMetal2", 2100.00, 2.50],
-               ["TopMetal2", 2100.00, 2779.58], ["TopMetal2", 3398.16, 2.50], ["TopMetal2", 3398.16, 2779.58]]
-sources.VSS = [["TopMetal2", 577.88, 2.50], ["TopMetal2", 577.88, 2779.58], ["TopMetal2", 2090.00, 2.50],
-               ["TopMetal2", 2090.00, 2779.58], ["TopMetal2", 3408.16, 2.50], ["TopMetal2", 3408.16, 2779.58]]
+sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2794.70],
+               ["TopMetal2", 2100.00, 2.50], ["TopMetal2", 2100.00, 2794.70],
+               ["TopMetal2", 3438.48, 2.50], ["TopMetal2", 3438.48, 2794.70]]
+sources.VSS = [["TopMetal2", 824.12, 2.50], ["TopMetal2", 824.12, 2794.70],
+               ["TopMetal2", 2090.00, 2.50], ["TopMetal2", 2090.00, 2794.70],
+               ["TopMetal2", 3448.48, 2.50], ["TopMetal2", 3448.48, 2794.70]]

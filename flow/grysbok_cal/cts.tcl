@@ -55,6 +55,101 @@ foreach inst [$block getInsts] {
   odb::dbNet_destroy $clone_net
 }
 
+# The tree builder's tree on clk_core, from the port to the five shift gates and the five phase flops, was
+# built for the clones at the two ends of the spine: seven levels over 3.3 mm of average wire, and its latency
+# balancing put 30 more buffers ahead of the top group's gate. The top group's registers came 7.75 ns after
+# the port at the slow corner (4.46 ns before the clones), and each partition then needed 28 delay buffers
+# after its gate to match (runs/top_closure). Every sink of clk_core lies in the centre, so the tree on
+# clk_core is replaced by one straight chain of buffers from the port, and two leaf buffers: one for the
+# gates and one for the phase flops, which make the gates' enables.
+proc rebuild_core_clock {port_name step_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set root [[$block findBTerm $port_name] getNet]
+  set buffers {}
+  set sinks {}
+  set pending [list $root]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_inv_* $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
+        # a dummy load of the tree builder
+        lappend buffers $inst
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set gates [lmap iterm $sinks {
+    if {![string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  set flops [lmap iterm $sinks {
+    if {![string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  if {[llength $gates] != 5 || [llength $flops] != 5 || [llength $sinks] != 10} {
+    error "cts: expected five gates and five phase flops on $port_name, found [llength $sinks] sinks"
+  }
+  foreach inst $buffers {
+    set output [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+    set net [$output getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL" && $net ne $root} {
+      odb::dbNet_destroy $net
+    }
+  }
+  foreach iterm $sinks {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  set box [[lindex [$block findBTerm $port_name] 0] getBBox]
+  set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+  set points [lmap iterm $sinks {lrange [[$iterm getInst] getLocation] 0 1}]
+  set x1 [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / 10.0)}]
+  set y1 [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / 10.0)}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double($step_um * $dbu))))}]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set net $root
+  for {set k 0} {$k < $count} {incr k} {
+    set fraction [expr {($k + 1) / double($count)}]
+    set buffer [odb::dbInst_create $block $master "clkbuf_core_$k"]
+    $buffer setLocation [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "clknet_core_$k"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  foreach {name group} [list gates $gates flops $flops] {
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "clkbuf_core_$name"]
+    set gx [expr {round([tcl::mathop::+ {*}[lmap i $group {lindex [[$i getInst] getLocation] 0}]] / 5.0)}]
+    set gy [expr {round([tcl::mathop::+ {*}[lmap i $group {lindex [[$i getInst] getLocation] 1}]] / 5.0)}]
+    $leaf setLocation $gx $gy
+    $leaf setPlacementStatus PLACED
+    [$leaf findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block "clknet_core_$name"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm X] connect $leaf_net
+    foreach iterm $group {
+      $iterm connect $leaf_net
+    }
+  }
+  puts [format "cts: tree on %s replaced: %d buffers removed, a chain of %d over %.0f um and two leaf buffers" \
+    $port_name [llength $buffers] $count [expr {$length / double($dbu)}]]
+}
+rebuild_core_clock clk_core 200.0
+
 # the test inputs at the root
 foreach input $test_inputs {
   lassign $input iterm net

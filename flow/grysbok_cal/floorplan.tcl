@@ -48,12 +48,16 @@ set partition_width [expr {[$master getWidth] / double($dbu)}]
 set partition_height [expr {[$master getHeight] / double($dbu)}]
 # About 742 nets cross the north trunk beside p0's and p1's port fields: all 514 vector wires and the
 # port fields' weight, register and BIST wires on their way to the centre. At 60% of the Metal2 and Metal4
-# tracks at 0.48 um that needs 742 / 0.6 / 2 * 0.48 = 297 um.
-set trunk_width 300.0
+# tracks at 0.48 um that needs 742 / 0.6 / 2 * 0.48 = 297 um. At 300 um the trunks' Metal2, Metal4 and
+# TopMetal1 were full at global route (150 gcells over on Metal2 and Metal4, TopMetal1 at 89% of its
+# capacity, runs/top_closure): the estimate left out the trunks' own cells, the clock tree and the hold
+# buffers, which take Metal2 for their pins. 40 um more gives each vertical layer 13% more tracks.
+set trunk_width 340.0
 # Beside the trunks about 890 nets cross the spine: the beam bus, the merged weights and the wiring of the
 # merge queues, BIST sequencer and register bridge around the centre. At 60% of the Metal3 and Metal5
-# tracks at 0.42 um that needs 890 / 0.6 / 2 * 0.42 = 312 um.
-set spine_height 320.0
+# tracks at 0.42 um that needs 890 / 0.6 / 2 * 0.42 = 312 um. At 320 um the spine's centre was over on
+# Metal3 and Metal5 (187 gcells, runs/top_closure); four rows more keep the die under 11.8 mm2.
+set spine_height 335.0
 set port_row 20.0
 set die_width [expr {ceil((2 * $partition_width + $trunk_width) / $site_width) * $site_width}]
 set die_height [expr {ceil((2 * $partition_height + $spine_height + 2 * $port_row) / $row_height) * $row_height}]
