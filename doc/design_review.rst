@@ -371,3 +371,72 @@ wire estimates.
        hold-buffer share.
      - sign-off runs of both levels, own checks
      - open
+
+Second closure build
+--------------------
+
+Two changes of the second closure build had a review of their own against
+the requirements and the changed specification, apart from their making: the
+wider trunks and spine, and the chain of buffers that replaces the tree
+builder's tree on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R13
+     - The wider die moved the west VSS tap one column east, and the VSS drop
+       reached 1.38% against 0.6%. IR has not been measured on the new
+       outline with the paired taps, in either workload.
+     - serious
+     - The power grid stage takes each VSS tap on the column paired with its
+       VDD tap.
+     - sign-off ``ir`` and the own shift IR check on the next build
+     - open
+   * - R14
+     - The VDD feed may rest on the 2 um TopMetal2 slivers at the north and
+       south edges, which break TM2.bR. Removing them left the partitions'
+       VDD unconnected in the grid check, so their part in the feed is not
+       understood, and the kit allows no waiver.
+     - serious
+     - Not changed yet. The cause is to be found on the power grid stage
+       alone before the next build.
+     - sign-off ``drc`` and ``grid``
+     - open
+   * - R15
+     - The specification did not describe the chain on ``clk_core``, nor say
+       that the balancing delay follows the gates.
+     - moderate
+     - Described under the clock root.
+     - this document's specification
+     - closed
+   * - R16
+     - The shift gates' enables come from the phase flops on their own leaf
+       buffer, so the shift clocks are only as good as those enables' timing
+       in shift and capture at both corners.
+     - moderate
+     - Not changed. The clock gating checks are read in the sign-off runs.
+     - sign-off ``slack`` in shift and capture
+     - open
+   * - R17
+     - The chain buffers are legalised with up to 1,000 um of displacement,
+       and nothing checks their spacing afterwards; the 4.148 ns slew on the
+       top group's gate net is not yet shown cleared.
+     - minor
+     - Not changed. Judged on the next build's ``electrical`` check.
+     - sign-off ``electrical``
+     - open
+   * - R18
+     - The die has 0.021 mm² left under its goal, and the spine still had
+       129 gcells over at global route.
+     - minor
+     - Stated in the specification's outline. The overflow was cleared by
+       detailed routing.
+     - sign-off ``routing``
+     - open

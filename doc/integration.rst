@@ -15,20 +15,21 @@ Block and partitions
 
 The partitions are placed two by two, each with its port side towards the
 trunks and its SRAM side towards the spine. The table gives the placement in
-the routed database of run ``top_final``.
+the routed database of run ``top_closure_2``.
 
 =========== =========== ========================== ===========
 Instance    Orientation Lower left corner (um)     Place
 =========== =========== ========================== ===========
-``u_part0`` R0          (0, 1,537.36)              north-west
-``u_part1`` MY          (2,211.36, 1,537.36)       north-east
+``u_part0`` R0          (0, 1,567.60)              north-west
+``u_part1`` MY          (2,275.68, 1,567.60)       north-east
 ``u_part2`` MX          (0, 20.00)                 south-west
-``u_part3`` R180        (2,211.36, 20.00)          south-east
+``u_part3`` R180        (2,275.68, 20.00)          south-east
 =========== =========== ========================== ===========
 
-A partition is 1,911.36 x 1,194.48 um. The trunks run from x = 1,911.36 to
-2,211.36 um and the spine from y = 1,214.48 to 1,537.36 um, and a row of
-20 um along the north and south edges holds the port buffers. Partitions
+The block is 4,211.04 x 2,797.20 um and a partition 1,935.36 x 1,209.60 um.
+The trunks run from x = 1,935.36 to 2,275.68 um and the spine from
+y = 1,229.60 to 1,567.60 um, and a row of 20 um along the north and south
+edges holds the port buffers. Partitions
 route signals on Metal2 to Metal5 and carry their supply on TopMetal1. The top
 routes signals on Metal2 to TopMetal1 and its supply mesh on TopMetal2, and no
 top signal runs over a partition.
@@ -83,26 +84,24 @@ Pins
 
 The pins are placed by ``flow/grysbok_cal/floorplan.tcl`` two tracks apart,
 within the span of the trunks on the north and south edges and of the spine on
-the west and east edges. The layers and spans below are read from the routed
-database of run ``top_final``.
+the west and east edges. The layers and spans (pin centres) below are read
+from the routed database of run ``top_closure_2``.
 
 ======= ================================================ ===== ========================== ==========================
 Side    Ports                                            Pins  Layers                     Span
 ======= ================================================ ===== ========================== ==========================
-north   ``vec_data``, ``vec_valid``, ``vec_sof``         514   Metal2 (313), Metal4 (201) x 1,911.8 to 2,211.4 um
-west    ``beam_in_*``, ``wt_valid``, ``wt_data``,        396   Metal3 (200), Metal5 (196) y 1,369.6 to 1,536.8 um
+north   ``vec_data``, ``vec_valid``, ``vec_sof``         514   Metal2 (314), Metal4 (200) x 1,975.2 to 2,275.7 um
+west    ``beam_in_*``, ``wt_valid``, ``wt_data``,        396   Metal3 (200), Metal5 (196) y 1,231.9 to 1,399.0 um
         ``wt_tag``, ``wt_ready``
-east    ``beam_out_*``                                   257   Metal3 (200), Metal5 (57)  y 1,215.1 to 1,382.2 um
-south   ring, TAP, clocks, resets, ``test_mode``,        78    Metal2                     x 1,911.8 to 2,210.4 um
+east    ``beam_out_*``                                   257   Metal3 (200), Metal5 (57)  y 1,398.2 to 1,565.3 um
+south   ring, TAP, clocks, resets, ``test_mode``,        78    Metal2                     x 1,935.8 to 2,274.7 um
         ``scan_en``, ``scan_in``, ``scan_out``
 ======= ================================================ ===== ========================== ==========================
 
-The west pins fill the upper half of the spine's west end, with the beam
-input on Metal3 along the whole span and the weight port among the beam
-input's Metal5 pins. The beam output fills the lower half of the east end. The
-TAP, ring, clock and reset pins are grouped in the middle of the south edge
-(x 2,040 to 2,082 um), beside the TAP, ring node and reset synchronizers, and
-the scan pins spread over the whole trunk.
+The west pins fill the lower half of the spine's west end and the beam
+output the upper half of the east end. The TAP, ring, clock and reset pins
+are grouped near the middle of the south edge, beside the TAP, ring node and
+reset synchronizers, and the scan pins spread over the whole trunk.
 
 Every port of a partition is on its port side, which is the east edge in R0,
 on Metal3, and is placed by ``flow/cal_partition/floorplan.tcl``. The vector
@@ -131,10 +130,16 @@ IR analysis.
 ==== ======================================= ===============================
 Rail Tap columns (centre x)                  Edges
 ==== ======================================= ===============================
-VDD  587.88, 2,100.00, 3,350.16 um           south (y 2.50 um) and north
-                                             (y 2,749.34 um)
-VSS  577.88, 2,090.00, 3,360.16 um           south and north
+VDD  587.88, 2,100.00, 3,438.48 um           south (y 2.50 um) and north
+                                             (y 2,794.70 um)
+VSS  824.12, 2,090.00, 3,448.48 um           south and north
 ==== ======================================= ===============================
+
+These are the taps of the hand-off of run Top closure build, second run. Its
+west VSS tap lies 236 um east of the west VDD tap, and the VSS drop reached
+1.38% at the spine's west end. The power grid stage now puts each VSS tap
+on the column paired with its VDD tap (577.88, 2,090.00 and 3,448.48 um),
+which the next build carries.
 
 The routed database, and the LEF written from it, mark as supply pins only the
 ends of the straps that reach the die edge: TopMetal2 straps on the west and
@@ -162,11 +167,13 @@ The drop of the chip grid up to the taps is outside both shares and belongs to
 the chip's budget.
 
 The static drop is open. The partition is within its share in the functional
-workload (run ``partition_route``) and in shift (run ``top_final``), but the
-top's ``VDD`` grid misses its share in both workloads at the spine's outermost
-rows, whose rails reach no TopMetal1 strap (run ``top_final``,
-``signoff/pending`` rows ``grysbok_cal:ir`` and ``shift_ir``). Run
-``top_rebuild`` fills those rows with filler cells and has no IR figure yet.
+workload (0.055%, run ``partition_closure``) and in shift (0.023%, run
+``top_closure_2``). The top's ``VDD`` grid is within its share (0.58% and
+0.32%), but its ``VSS`` grid misses it at the spine's west end in both
+workloads (1.38% and 0.67%), because the west ``VSS`` tap of that hand-off
+lies one column east of its ``VDD`` tap (``signoff/pending`` rows
+``grysbok_cal:ir`` and ``shift_ir``). The sums of both levels are within
+1.6% in both workloads.
 
 Clocks and constraints
 ----------------------
@@ -375,7 +382,7 @@ The following views are estimates:
 * The top's Liberty view, and every timing figure of the top, rest on the
   partitions' Liberty views, which are timing models (abstracts) of the
   routed partition. Flat timing across the hierarchy is the project's own
-  ``flat-timing`` check (run ``top_final``).
+  ``flat-timing`` check (run ``top_closure_2``).
 * The kit holds one nominal extraction rule set. The typical SPEF is that
   extraction, and the slow and fast SPEF are scaled from it, as sign-off
   scales them, rather than extracted with rule sets of their own.
@@ -392,28 +399,27 @@ the run table of ``runs/index.rst``.
 
 The partition has had three whole sign-off runs, the last two on its final
 database, and their misses stand in ``signoff/pending`` (run
-``partition_route``). The top's whole sign-off run on its final database ended
-``SIGNOFF OPEN``, with the kit's extra DRC rule sets left out (run
-``top_final``). On the final netlists of both levels, the scan
-shift simulation through all 16 chains, the four-state check of the control
-outputs after reset and memory BIST through the TAP have passed (run
-``top_final``). The block testbench runs on the RTL are listed in
-``tb/README.rst``.
+``partition_closure``). The top has had two whole sign-off runs on final
+databases, the last on the hand-off of run ``top_closure_2``, which ended
+``SIGNOFF FAIL`` with the kit's extra DRC rule sets left out. On the final
+netlists of both levels of that run, the scan shift simulation through all 16
+chains, the four-state check of the control outputs after reset and memory
+BIST through the TAP, with and without injected faults, have passed. The
+block testbench runs on the RTL are listed in ``tb/README.rst``.
 
-Open in ``signoff/pending`` are the top's setup and hold, scan port budgets,
-recovery, slew, capacitance, clock skew at the port registers, static IR drop
-in both workloads and antennas, its gate-level bench from random starts, and
-the partition's setup, slew, capacitance, clock-pin slew and register match
-against the RTL. The following was not run or did not end:
+Open in ``signoff/pending`` are the top's setup on the scan paths and four
+weight-merge endpoints, hold at the slow corner, skew at the port registers,
+slew and capacitance on the top group's gate net, TopMetal2 spacing along the
+north edge, ``VSS`` drop, antennas and one gate-level test, and the
+partition's slew, capacitance and clock-pin slew. The following was not run or
+did not end:
 
-* The kit's extra DRC rule sets on the top. The first whole run was stopped
-  with one of them still running (``top_drc_extra``).
+* The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * The kit's stricter antenna deck on the top's GDS.
 * A converged antenna repair of the top. The hand-off keeps the clean route
-  with its antenna nets (``grysbok_cal:antenna``).
-* A whole sign-off run of the rebuilt top, whose detailed route had not ended
-  (run ``top_rebuild``).
-* A recorded run of ``make views``. No run record covers the hand-off views
-  yet.
+  with its 96 antenna nets (``grysbok_cal:antenna``).
+* A run record of ``make views``: the views of both levels were built from
+  the hand-off of run ``top_closure_2`` and its partition, and no record
+  quotes them yet.
 * Chip-level timing and IR analysis with the block's views, which belong to
   the chip.

@@ -230,7 +230,11 @@ Clock                  Source                      Period       Drives
 The three primary clocks are mutually asynchronous. Setup uncertainty is
 0.26 ns and hold uncertainty 0.05 ns in all modes, with 5% derates on cells and
 nets, early and late. The clock root is at the centre of the block, beside the
-shift clock generator, whose gates drive the partitions' ``clk`` pins. A
+shift clock generator, whose gates drive the partitions' ``clk`` pins. The
+``clk_core`` pin is on the south edge, and a chain of ``sg13g2_buf_16``
+buffers, one every 200 um, carries the clock to the centre. There one buffer
+drives the five shift gates and another the five phase flops. The delay that
+balances the partitions against the top group is placed after the gates. A
 partition's ``clk`` therefore carries its shift clock in shift, so the
 partition is timed against the clock it actually receives.
 
@@ -470,10 +474,9 @@ near the spine, and beside the port fields of p0 and p1 they meet the weight,
 register and BIST wires on their way to the centre. Up to 759 nets then cross
 the north trunk and 688 the south trunk. On two vertical layers at 0.48 um and
 60% use, 750 wires need 750 / 0.6 / 2 x 0.48 = 300 um. The trunks are
-340 um wide (340.32 um in whole sites): at 300 um their Metal2, Metal4 and
-TopMetal1 were full at global route, since the count leaves out the trunks'
-own cells, the clock tree and the hold buffers (runs top_closure and
-top_closure_2). Below the spine the south trunk carries the 258 wires of lanes 2
+340.32 um wide (709 sites). At 300 um their Metal2, Metal4 and TopMetal1 were
+full at global route, because the count leaves out the trunks' own cells, the
+clock tree and the hold buffers (Top closure build). Below the spine the south trunk carries the 258 wires of lanes 2
 and 3 and the wires of the south pins.
 
 The spine carries 396 wires east-west on Metal3 and Metal5 over its whole
@@ -481,9 +484,12 @@ length: the beam bus (256 data bits and ``beam_in_valid``) and the merged
 weight stream (``wt_valid``, ``wt_data``, ``wt_tag`` and ``wt_ready``, 139
 wires). Just east of the trunks the wiring of the merge queues, the BIST
 sequencer and the register bridge joins them, about 891 nets in all. At the
-0.42 um pitch of these layers and 60% use they need 312 um. The spine is
-335 um high (338.0 um in whole rows), after its centre was over on Metal3 and
-Metal5 at 320 um. The west edge of the spine takes the 396
+0.42 um pitch of these layers and 60% use they need 312 um. The spine was
+322.9 um high, and its centre was over on Metal3 and Metal5 at global route
+(Top closure build). Four more rows make it 338.0 um, which puts the die on a
+whole number of rows. The spine's centre still had 129 gcells over at global
+route after the change (Top closure build, second run), which detailed
+routing cleared. The west edge of the spine takes the 396
 pins of the beam input and weight port, two tracks apart.
 
 Outline
@@ -495,6 +501,10 @@ Direction         Sum                                                           
 East-west         2 x 1,935.36 + 340.32 um                                      4,211.0 um
 North-south       20 + 1,209.60 + 338.0 + 1,209.60 + 20 um                      2,797.2 um
 ================= ============================================================= ===========
+
+The die is 11.779 mm², against the goal of at most 11.8 mm², so the spine
+cannot grow by more than one row without a narrower trunk. The east-west sum
+has no edge margin, because the partitions' west and east edges are the die's.
 
 The partition outline (1,935.36 x 1,209.60 um, 2.341 mm²) is sized for 53%
 of the final layout, as derived under Partition above. It is 1.12 times the

@@ -181,9 +181,21 @@ cell area without the macros.
      - 0
      - 0 (sign-off drc)
      - 544,775
+   * - :doc:`top_closure_2` (route, then whole sign-off)
+     - grysbok_cal
+     - GDS
+     - 34,194
+     - -1.549
+     - -31.35 (func, slow)
+     - -0.916 (slow)
+     - 138 (global route), 0 after detailed route
+     - 17 (sign-off drc, TM2.bR; extra sets not run)
+     - 600,806
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its
-session; its flow changes were taken into :doc:`top_closure`, which is in
-progress: global route with 430 gcells over, detailed route at 779 violations
-after eleven iterations when its session ended, no sign-off figures yet.
+session; its flow changes were taken into :doc:`top_closure`, which was
+stopped in detailed route at 779 violations after eleven iterations when its
+session ended. :doc:`top_closure_2` rebuilt the tree ahead of the shift gates
+and widened the trunks and spine; it routed clean and had the top's second
+whole sign-off run.

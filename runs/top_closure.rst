@@ -105,3 +105,9 @@ Open
   the route at 779 violations, so there is no routed top, hand-off or
   ``make views`` of the top from this build.
 - No sign-off run of this top exists yet.
+
+The causes of the long tree and of the overflow were found on this build's
+databases, and the next run, :doc:`top_closure_2`, answers them: the tree on
+``clk_core`` that the tree builder had built for the gate clones, and trunks
+and a spine too narrow for the cells, clock tree and hold buffers that lie in
+them.

@@ -104,11 +104,9 @@ from = ["u_bist_seq.mbist_status", "u_ring_node.reg_read_data", "u_tap.reg_read_
         "u_bridge_ring.request_address", "u_tap.control"]
 reason = "held words, taken under the enable that the synchronised toggle of their handshake gives"
 
-[[crossing]]
-scheme = "other"
-from = ["u_tap.dr"]
-to = ["u_part*.scan_in"]
-reason = "scan path from the TAP-domain head of a chain into a partition segment; the partition reads it only while scan_en shifts, and shift mode times it on the shift clocks"
+# The TAP's dr[36] reached u_part0's scan input in func and bist until each scan link into a partition passed
+# an AND gate with scan_en (cal_scan_link); with scan_en held at 0 the path is gone, and the entry that named
+# it matched nothing in runs/top_closure_2, so it is removed.
 
 # Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
 # (written by the power grid stage to build/grysbok_cal/power_sources.txt).

@@ -304,6 +304,105 @@ foreach root $clone_roots {
   puts [format "cts: %d delay buffers ahead of %s, offset now %.3f ns" $count [$inst getName] [expr {$offset * 1e9}]]
 }
 
+# The clones' trees hang on the gate's own net, whose wire then runs from the centre to both ends of the
+# spine: 4.15 ns of slew at the clones' delay buffers and 661 fF on the gate's output after extraction
+# (runs/top_closure_2). Long clock wires get repeaters here.
+repair_clock_nets -max_wire_length 800
+estimate_parasitics -placement
+
+# Port registers within the skew limit. The top group's registers spread over 0.87 ns at the slow corner on
+# the routed top of runs/top_closure_2: 534 of its 1,316 port registers lay over 0.5 ns from the mean, and the
+# same spread broke hold at the slow corner from the partitions' outputs into the weight merge. Each leaf
+# buffer whose registers come early against the group's mean gets delay buffers ahead of it; late leaves are
+# left, and the mean rises towards them as the early ones are delayed.
+proc top_tree_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set pending [list [[[$block findInst u_shift_clock/u_gate_top/u_gate] findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    set flops {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match sg13g2_*df* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend flops [string map {[ \\[ ] \\]} [string map {\\ ""} "[$inst getName]/CLK"]]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {[llength $flops] > 0 && $driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      lappend leaves [list [$driver getInst] $flops]
+    }
+  }
+  return $leaves
+}
+
+proc balance_top_leaves {threshold step round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [expr {[mean_clock_arrival clk_gate_top slow] * 1e-9}]
+  set inserted 0
+  set delayed 0
+  set worst 0.0
+  set plan {}
+  foreach leaf [top_tree_leaves] {
+    lassign $leaf inst flops
+    set sum 0.0
+    foreach pin $flops {
+      set sum [expr {$sum + [pin_arrival $pin clk_gate_top slow]}]
+    }
+    set offset [expr {$mean - $sum / [llength $flops]}]
+    set worst [expr {max($worst, $offset)}]
+    if {$offset > $threshold} {
+      lappend plan [list $inst [expr {int(round($offset / $step))}]]
+    }
+  }
+  foreach entry $plan {
+    lassign $entry inst count
+    if {$count < 1} continue
+    set pin_name [string map {\\ ""} "[$inst getName]/A"]
+    lassign [$inst getLocation] x y
+    for {set k 0} {$k < $count} {incr k} {
+      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_pins $pin_name]] \
+        -load_pins [get_pins $pin_name] -buffer_name clkdelay_leaf_${round}_$inserted -net_name clkdelay_leaf_net \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr inserted
+    }
+    incr delayed
+  }
+  estimate_parasitics -placement
+  puts [format "cts: round %d, leaves up to %.3f ns ahead of the top group's mean; %d leaves delayed by %d buffers" \
+    $round [expr {$worst * 1e9}] $delayed $inserted]
+}
+
+# the spread of the top group's registers around their mean at the slow corner
+proc report_top_spread {} {
+  set mean [expr {[mean_clock_arrival clk_gate_top slow] * 1e-9}]
+  set low 0.0
+  set high 0.0
+  foreach leaf [top_tree_leaves] {
+    foreach pin [lindex $leaf 1] {
+      set offset [expr {[pin_arrival $pin clk_gate_top slow] - $mean}]
+      set low [expr {min($low, $offset)}]
+      set high [expr {max($high, $offset)}]
+    }
+  }
+  puts [format "cts: top group's registers from %.3f to %+.3f ns about their mean of %.3f ns at the slow corner" \
+    [expr {$low * 1e9}] [expr {$high * 1e9}] [expr {$mean * 1e9}]]
+}
+
+report_top_spread
+# one sg13g2_buf_2 driving the next at the leaf's place adds about 0.1 ns at the slow corner
+foreach round {1 2 3} {
+  balance_top_leaves 0.15e-9 0.1e-9 $round
+}
+report_top_spread
+
 report_offsets
 set chains [dict create top [balance_chain u_shift_clock/u_gate_top/u_gate clkdelay_top {least_partition_offset slow}]]
 foreach k {0 1 2 3} {

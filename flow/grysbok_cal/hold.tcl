@@ -10,11 +10,24 @@ set report_dir $result_dir/reports
 # The flow's constraints time the ring and TAP flops on their own clocks, with hold left out across the
 # crossings, so hold in shift and capture, where those flops run on the top group's clock, is repaired
 # after it in sessions of their own with those modes' constraints.
+# Sign-off also times hold at the slow and typical corners, where the top tree's spread is widest: on the
+# routed top of runs/top_closure_2, 212 endpoints from the partitions' outputs missed hold at slow (worst
+# -0.916 ns) and 148 at typical, against 42 at fast. Each mode is repaired at the fast corner and then at
+# the slow one, each corner in a session of its own.
 set hold_mode [expr {[info exists ::env(HOLD_MODE)] ? $::env(HOLD_MODE) : "flow"}]
-set stages {flow {5_1_test 5_2_hold} shift {5_2_hold 5_2_shift} capture {5_2_shift 5_cts}}
-lassign [dict get $stages $hold_mode] input output
+set hold_corner [expr {[info exists ::env(HOLD_CORNER)] ? $::env(HOLD_CORNER) : "fast"}]
+set stages {
+  {flow fast} {5_1_test 5_2_hold_fast} {flow slow} {5_2_hold_fast 5_2_hold}
+  {shift fast} {5_2_hold 5_2_shift_fast} {shift slow} {5_2_shift_fast 5_2_shift}
+  {capture fast} {5_2_shift 5_2_capture_fast} {capture slow} {5_2_capture_fast 5_cts}
+}
+lassign [dict get $stages [list $hold_mode $hold_corner]] input output
 
-dict unset corner_libs slow
+foreach corner [dict keys $corner_libs] {
+  if {$corner ne $hold_corner} {
+    dict unset corner_libs $corner
+  }
+}
 read_kit_libraries
 read_db $result_dir/$input.odb
 set clock_tree_built 1
@@ -33,10 +46,12 @@ check_placement -verbose
 write_db $result_dir/$output.odb
 
 estimate_parasitics -placement
-set timing [open $report_dir/5_hold_$hold_mode.rpt w]
-puts $timing [format "%s: fast min wns %.3f before repair, %.3f  tns %.3f after" $hold_mode $hold_before \
+set report_file $report_dir/5_hold_${hold_mode}_$hold_corner.rpt
+set timing [open $report_file w]
+puts $timing [format "%s: %s min wns %.3f before repair, %.3f  tns %.3f after" $hold_mode $hold_corner $hold_before \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
-puts $timing [format "%s: fast max wns %.3f  tns %.3f" $hold_mode [sta::worst_slack -max] [sta::total_negative_slack -max]]
+puts $timing [format "%s: %s max wns %.3f  tns %.3f" $hold_mode $hold_corner [sta::worst_slack -max] \
+  [sta::total_negative_slack -max]]
 close $timing
-puts [exec cat $report_dir/5_hold_$hold_mode.rpt]
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report_dir/5_hold_$hold_mode.rpt
+puts [exec cat $report_file]
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report_file

@@ -29,6 +29,7 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+
 # pdngen stops the top's TopMetal1 straps twice the layer's spacing short of a partition. The VDD rails of the
 # spine's outermost rows lie closer than that, so they got no via and were fed along Metal1 from the trunks
 # (6% static drop at the spine's west end on the first routed top). Each strap is drawn on to the last rail
@@ -402,6 +403,7 @@ set full_strap 8.0
 set tap_inset 2.5
 set tm2 [$tech findLayer TopMetal2]
 set tap_file [open $result_dir/power_sources.txt w]
+set vdd_taps [dict create]
 set cut_count 0
 foreach net_name {VDD VSS} other {VSS VDD} {
   set own_straps {}
@@ -416,7 +418,14 @@ foreach net_name {VDD VSS} other {VSS VDD} {
   set north_start [lindex $own_straps end 0]
 
   foreach fraction {0.1667 0.5 0.8333} {
-    set target [expr {$fraction * $die_width}]
+    # VSS taps the column paired with each VDD tap. Chosen on their own, the west VSS tap of the 4,211 um die
+    # fell on the next column, 236 um east of its VDD tap, and the spine's west end read 1.38% of VSS drop
+    # (runs/top_closure_2).
+    if {$net_name eq "VDD"} {
+      set target [expr {$fraction * $die_width}]
+    } else {
+      set target [dict get $vdd_taps $fraction]
+    }
     set best {}
     foreach candidate [dict get $tap_columns $net_name] {
       set centre [expr {([lindex $candidate 0] + [lindex $candidate 1]) / 2.0}]
@@ -449,6 +458,9 @@ foreach net_name {VDD VSS} other {VSS VDD} {
       odb::dbSBox_create $swire $tm2 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1] STRIPE
     }
     set x [expr {($x0 + $x1) / 2.0}]
+    if {$net_name eq "VDD"} {
+      dict set vdd_taps $fraction $x
+    }
     puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name $x $tap_inset]
     puts $tap_file [format "%s TopMetal2 %.2f %.2f" $net_name $x [expr {$die_height - $tap_inset}]]
   }

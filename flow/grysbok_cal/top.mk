@@ -65,14 +65,16 @@ top-cts: $(TOP_DIR)/5_cts.odb
 $(TOP_DIR)/stamps/cts: $(TOP_DIR)/4_place.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/cts.tcl flow/grysbok_cal/hold.tcl flow/scripts/clock_tree.tcl \
 	  flow/grysbok_cal/regions.tcl flow/grysbok_cal/test_clocks.tcl $(TOP_FLOW)
-# the test-mode clocks are balanced under the shift constraints, and hold is repaired with the fast corner
-# alone in the flow's mode, shift and capture, each in a session of its own
+# the test-mode clocks are balanced under the shift constraints, and hold is repaired in the flow's mode,
+# shift and capture, at the fast and then the slow corner, each in a session of its own
 $(TOP_DIR)/5_cts.odb: $(TOP_DIR)/stamps/cts
 	$(call top_stage,flow/grysbok_cal/cts.tcl,5_1_tree)
 	$(call top_stage,flow/grysbok_cal/test_clocks.tcl,5_1_test)
 	for mode in flow shift capture; do \
-	  HOLD_MODE=$$mode RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/hold.tcl 2>&1 \
-	    | tee $(TOP_DIR)/logs/5_2_hold_$$mode.log; \
+	  for corner in fast slow; do \
+	    HOLD_MODE=$$mode HOLD_CORNER=$$corner RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/hold.tcl 2>&1 \
+	      | tee $(TOP_DIR)/logs/5_2_hold_$${mode}_$$corner.log; \
+	  done; \
 	done
 
 top-groute: $(TOP_DIR)/6_groute.odb

@@ -33,17 +33,22 @@ timing, equivalence, RTL, gate-level, IR, LVS and mutant check passes; it is
 open in `electrical` (25 slew and 14 capacitance pins) and `clocks` (10 clock
 pins over the slew limit at typical), on nets that cross the upper SRAM row.
 
-The top was rebuilt on that partition (run `top_closure`); its detailed route
-reached 779 violations after eleven iterations and was stopped, so it has no
-routed database or sign-off run yet. The top's rows in `signoff/pending` and
-the top's figures below are those of its first build (run `top_final`), whose
-misses the rebuild addresses: the grid, the scan links, the test-mode clocks
-and the hold in test modes. Every miss stands in `signoff/pending` with its
-figure.
+The top was rebuilt on that partition, routed clean and had a whole
+`signoff run` on its hand-off (run `top_closure_2`, on the flow of commit
+`d97e6ce`): SIGNOFF FAIL. Equivalence, RTL, LVS, routing, grid, power,
+mutants and coverage pass; `crossings` failed on a configuration entry that
+the scan link gates left matching nothing (removed, and `--only crossings`
+then passed); `drc` fails on 17 TopMetal2 spacing errors (TM2.bR) along the
+north edge, where the wider die left a 2 um power-grid sliver beside the last
+full strap. Open: hold at the slow corner, port skew and the gate's slew, from
+the top group's tree spreading over 0.87 ns; setup on the scan paths and four
+weight-merge endpoints; 96 antenna nets; VSS drop 1.38% from a misplaced
+tap; one gate-level test. Every miss stands in `signoff/pending` with its
+figure and cause.
 
-![routed top](runs/images/grysbok_cal_final.png)
+![routed top](runs/images/grysbok_cal_closure2.png)
 
-Final top (run `top_final`, colours by unit, partitions grey): the vector
+Final top (run `top_closure_2`, colours by unit, partitions grey): the vector
 dealer, beam pipeline and weight merge in the spine and the trunks between the
 four partitions.
 
@@ -61,19 +66,19 @@ four partitions.
 | Partition hold buffers | under 10% of cell area | 3.43% | own check `hold-buffers`, `partition_closure` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_closure` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
-| Top global route | no overflow (review B1, B2, P6) | 0 | `top_groute_tracks` |
-| Top setup and hold, all modes | closed | 202 functional setup endpoints in the weight merge at -2.300 ns (global route read +0.09 ns); scan port budgets -4.012 ns setup and -3.278 ns hold; recovery -0.591 ns on 13 registers | `top_final` (open) |
+| Top global route | no overflow (review B1, B2, P6) | 138 gcells over, cleared by detailed routing (41 iterations) | `top_closure_2` (open) |
+| Top setup and hold, all modes | closed | setup -1.549 ns (scan inputs into ring and TAP flops), -1.119 ns on scan outputs, -1.008 ns on four weight-merge endpoints; hold -0.916 ns at slow from the partitions into the weight merge (212 endpoints), -0.096 ns at fast; recovery met | `top_closure_2` (open) |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 6.04% (workload) and 19.60% (shift), at the spine's outermost rows; VSS 0.25% | `top_final` (open) |
-| Top hold buffers | under 8% of cell area | 2.58% | own check `hold-buffers` |
-| Top size | 37,000 cells (limit) | 18,489 synthesized, 28,682 final (4,378 ties, 406 diodes) | `top_final` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 459 antenna nets | `top_final` (open) |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 1.38% (workload), the west VSS tap 236 um from its VDD tap | `top_closure_2` (open) |
+| Top hold buffers | under 8% of cell area | 2.25% | own check `hold-buffers`, `top_closure_2` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 34,194 placed (5,731 diodes) | `top_closure_2` |
+| Top DRC, LVS, antennas | clean | 17 TM2.bR errors on the main rule sets (extra sets not run), LVS clean, routing clean, 96 antenna nets | `top_closure_2` (open) |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants`, `partition_closure` |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 108,490 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_final` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_2` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_closure` (flow of commit `48175da`), the top's from run `top_final` on the scripts of commit `6b1e17d`.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_2` (flow of commit `d97e6ce`) except where a row names `top_final`.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -139,23 +144,29 @@ short:
   estimate over the row while their routes go round it. Two placement regions
   for the control units in the east strip were tried and withdrawn, because
   both crowded the channel mouth (`runs/partition_closure.rst`).
-- Top: the closure build (`runs/top_closure.rst`) stopped in detailed routing
-  at 779 violations, with no sign-off run. Its clock tree is 3.3 ns longer than the previous build's
-  after the tree builder's own latency balancing, which leaves the partitions'
-  registers about 1.6 ns ahead of the top's at the fast corner and the scan
-  port budgets 3 to 5 ns out at global route; global route ended with 430
-  gcells over. The tree builder cloned the top group's shift gate, so the flow
-  now removes such clones and balances their trees.
-- Top, first build (`runs/top_final.rst`, the rows of `signoff/pending`):
-  the antenna nets, the weight merge's setup, recovery, port skew, electrical
-  misses and the gate-level bench. The rebuild carries the fixes for the grid
-  (VDD 0.486% on the first routed top with the new straps), the scan links,
-  the test-mode clocks and the gate-level bench, to be shown by its sign-off
-  run.
-- The top's antenna repair: `repair_antennas` on the global routes stalled in
-  its incremental route (25 minutes on 1,288 nets), and as an ECO after the
-  clean route it made the router start again from the whole top. The flow
-  keeps diodes on nets that span over 300 um before routing.
+- Top (`runs/top_closure_2.rst`): the top group's registers spread over
+  0.87 ns about their mean at the slow corner, so 534 port registers are over
+  the skew limit and hold misses at slow from the partitions into the weight
+  merge. The top group's shift gate drives the clone trees' long wire (4.148 ns
+  of slew, 660.8 fF). The west VSS tap fell one column east of its VDD tap on
+  the wider die (VSS 1.38%). pdngen leaves 2 um TopMetal2 slivers beside the
+  edge straps (17 TM2.bR errors), and removing them disconnected the
+  partitions' VDD in the grid check, so that cause is open. The next build
+  (`build/grysbok_cal_n3`, flow of the commit that adds the record) pairs the
+  taps, buffers the long clock wires, balances the top group's leaves and
+  repairs hold at both corners; it was in detailed routing when this was
+  written.
+- Top scan paths: the scan inputs miss setup into the scan inputs of ring and
+  TAP flops in func under the one-period crossing bound, and the scan outputs
+  leave the partitions about 2 ns late because each chain's last flop is far
+  from its pin inside the partition.
+- Top gate-level bench: `test=test_clocks` fails on the final netlist, because
+  it reads the ring node's forwarded count while the chains shift, and the
+  ring node's output flops are in chain 0.
+- The top's antenna nets: 96 after the clean route. An antenna ECO on the
+  routed database (305 diodes on 300 nets, the other nets' routes kept)
+  converged to 68 violations in seven iterations and was still routing when
+  this was written (`build/grysbok_cal_ant`).
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
@@ -165,5 +176,6 @@ short:
 - Not run: the kit's stricter antenna deck on the top's GDS, which would show
   the antennas at the partitions' edges that `signoff` does not see.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
-  figures above, and the hand-off views of the top wait for its final
-  database.
+  figures above. `make views` built the views of both levels from the hand-off
+  of run `top_closure_2` and its partition (`build/views/`), and `make chains`
+  the 16 chain descriptions.
