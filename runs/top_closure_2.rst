@@ -143,6 +143,17 @@ misses' figures as the tool gave them (reasons from the pending list cut):
     FAIL  record       14 of 21 items passed, 0 s
     SIGNOFF FAIL grysbok_cal (not signed off): 21 passed; failed: crossings, drc, record; open: gatesim, antenna, ir, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
 
+The same hand-off was run again with ``--record`` once the stale crossing
+entry was gone (``-j 8 --out build/signoff/grysbok_cal_c2r``, 47 minutes),
+and its figures are in ``runs/signoff.csv``::
+
+    SIGNOFF FAIL grysbok_cal (not signed off): 22 passed; failed: drc; open: gatesim, antenna,
+    ir, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults, record
+
+Every check read as in the first run but ``crossings`` (9 of 9) and
+``record``. The ``drc`` row of ``signoff/pending`` was written while this run
+went on, so ``drc`` still counts as failed there.
+
 Against :doc:`top_final`, the last whole run of the top:
 
 - ``equiv`` and ``rtl`` pass (6 of 6 each). The link gates hold each
