@@ -197,6 +197,34 @@ Against :doc:`top_final`, the last whole run of the top:
   own net, whose wire now runs from the centre to both ends of the spine:
   4.148 ns of slew at their delay buffers and 660.8 fF on the gate's output.
 
+Antenna ECO
+-----------
+
+``flow/grysbok_cal/antenna.tcl`` on the clean route, at four threads in a copy
+of the build (``build/grysbok_cal_ant``) while the sign-off runs went on: a
+diode beside each gate pin whose worst ratio reached half of its limit in the
+router's verbose report, the cells in place locked while the diodes were
+legalised, only the wires of the touched nets removed, then incremental global
+route and detailed route. Unlike the ECO of :doc:`top_final`, the router kept
+the other nets' routes and converged::
+
+    antenna: 96 nets before repair
+    antenna: round 1, 300 nets, 305 diodes
+    violations by iteration: 6666, 509, 390, 82, 71, 68, 68, 6, 3, 3, 3, 1 (x 17), 0
+    [INFO ANT-0002] Found 9 net violations.
+    antenna: 305 diodes, 9 antenna nets and 0 routing violations left
+
+It took 78 minutes. The hand-off now takes this database: ``final.tcl`` reads
+``7_antenna.odb``, and the stage runs at four threads, as here. The nine nets
+left break the cumulative area rule at one pin each, with ratios of 255 to
+398 against 200 on Metal2 to Metal4: ``mbist_status_toggle``,
+``request_address[1]``, one leaf net of the top group's tree and six nets of
+the vector dealer's north and spine registers. Seven of them broke a rule
+before the repair too, and two are new.
+
+The whole sign-off run on this hand-off is quoted below under Sign-off of the
+antenna hand-off.
+
 Own checks
 ----------
 

@@ -95,20 +95,23 @@ $(TOP_DIR)/stamps/route: $(TOP_DIR)/6_groute.odb FORCE
 $(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
 	$(call top_stage,flow/grysbok_cal/droute.tcl,7_route)
 
-# Antenna repair as an ECO on the clean route. It is not part of the hand-off: its reroute did not converge
-# (12,000 violations after five iterations, against 776 in the first route), so the hand-off takes the clean
-# route with its antenna nets (runs/top_final).
+# Antenna repair as an ECO on the clean route: diodes at the pins near a rule's limit, only their nets'
+# wires removed, and detailed routing again. On run top_closure_2 it took the route from 96 antenna nets to 9
+# with no routing violation in 29 iterations, so the hand-off takes it. It runs at four threads, as then.
+ANTENNA_THREADS = 4
 top-antenna: $(TOP_DIR)/7_antenna.odb
 $(TOP_DIR)/stamps/antenna: $(TOP_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/antenna.tcl flow/scripts/eco.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
 $(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
-	$(call top_stage,flow/grysbok_cal/antenna.tcl,7_antenna)
+	@mkdir -p $(TOP_DIR)/logs
+	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads $(ANTENNA_THREADS) -exit flow/grysbok_cal/antenna.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/7_antenna.log
 
 # hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
 TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
 top-final: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_route.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_antenna.odb FORCE
 	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
 	  scripts/gds_merge.sh $(TOP_FLOW)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final
