@@ -416,8 +416,10 @@ did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * The kit's stricter antenna deck on the top's GDS.
-* A converged antenna repair of the top. The hand-off keeps the clean route
-  with its 96 antenna nets (``grysbok_cal:antenna``).
+* An antenna repair of the top that the hand-off can take. The ECO on the
+  routed database converged to 9 antenna nets, but its reroute broke the slew
+  and load limits on nets of the vector dealer, so the hand-off keeps the
+  clean route with its 96 antenna nets (``grysbok_cal:antenna``).
 * A run record of ``make views``: the views of both levels were built from
   the hand-off of run ``top_closure_2`` and its partition, and no record
   quotes them yet.

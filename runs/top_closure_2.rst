@@ -214,16 +214,23 @@ the other nets' routes and converged::
     [INFO ANT-0002] Found 9 net violations.
     antenna: 305 diodes, 9 antenna nets and 0 routing violations left
 
-It took 78 minutes. The hand-off now takes this database: ``final.tcl`` reads
-``7_antenna.odb``, and the stage runs at four threads, as here. The nine nets
-left break the cumulative area rule at one pin each, with ratios of 255 to
-398 against 200 on Metal2 to Metal4: ``mbist_status_toggle``,
-``request_address[1]``, one leaf net of the top group's tree and six nets of
-the vector dealer's north and spine registers. Seven of them broke a rule
-before the repair too, and two are new.
+It took 78 minutes. The nine nets left break the cumulative area rule at one
+pin each, with ratios of 255 to 398 against 200 on Metal2 to Metal4:
+``mbist_status_toggle``, ``request_address[1]``, one leaf net of the top
+group's tree and six nets of the vector dealer's north and spine registers.
+Seven of them broke a rule before the repair too, and two are new.
 
-The whole sign-off run on this hand-off is quoted below under Sign-off of the
-antenna hand-off.
+A whole sign-off run on a hand-off written from this database
+(``-j 11 --record --out build/signoff/grysbok_cal_c3``) read ``antenna`` at 9
+nets, but ``electrical`` at 67 slew and 64 capacitance pins over at slow
+(10 and 48 before), worst ``u_vector_dealer/spine_data[90]/D`` at 10.48 ns
+and ``u_vector_dealer/north_data[346]/Q`` at 1,480 fF. The reroute had sent
+those nets of the vector dealer round the crowded trunk. Its slack and clocks
+misses were those of the clean route within 0.05 ns (hold -0.961 ns at slow,
+port skew 0.862 ns). The hand-off therefore keeps the clean route, and the
+antenna stage stays outside it, now at four threads as run here. The run's
+figures in ``runs/signoff.csv`` were put back to those of the recorded run
+on the clean route.
 
 Own checks
 ----------

@@ -97,7 +97,8 @@ $(TOP_DIR)/7_route.odb: $(TOP_DIR)/stamps/route
 
 # Antenna repair as an ECO on the clean route: diodes at the pins near a rule's limit, only their nets'
 # wires removed, and detailed routing again. On run top_closure_2 it took the route from 96 antenna nets to 9
-# with no routing violation in 29 iterations, so the hand-off takes it. It runs at four threads, as then.
+# with no routing violation in 29 iterations at four threads, but the reroute sent nets of the vector dealer
+# round the crowded trunk (1,480 fF and 10.5 ns of slew at slow), so the hand-off keeps the clean route.
 ANTENNA_THREADS = 4
 top-antenna: $(TOP_DIR)/7_antenna.odb
 $(TOP_DIR)/stamps/antenna: $(TOP_DIR)/7_route.odb FORCE
@@ -111,7 +112,7 @@ $(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
 TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
 top-final: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_antenna.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
 	  scripts/gds_merge.sh $(TOP_FLOW)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final

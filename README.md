@@ -163,10 +163,11 @@ short:
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
-- The top's antenna nets: 96 after the clean route. An antenna ECO on the
-  routed database (305 diodes on 300 nets, the other nets' routes kept)
-  converged to 68 violations in seven iterations and was still routing when
-  this was written (`build/grysbok_cal_ant`).
+- The top's antenna nets: 96 after the clean route. The antenna ECO on the
+  routed database (305 diodes on 300 nets, the other nets' routes kept) left
+  9 antenna nets and no routing violation, but its reroute sent nets of the
+  vector dealer round the crowded trunk (67 slew and 64 capacitance pins over,
+  up to 10.48 ns and 1,480 fF), so the hand-off keeps the clean route.
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
