@@ -37,8 +37,8 @@ The top was rebuilt on that partition, routed clean and had a whole
 `signoff run` on its hand-off (run `top_closure_2`, on the flow of commit
 `d97e6ce`): SIGNOFF FAIL. Equivalence, RTL, LVS, routing, grid, power,
 mutants and coverage pass; `crossings` failed on a configuration entry that
-the scan link gates left matching nothing (removed, and `--only crossings`
-then passed); `drc` fails on 17 TopMetal2 spacing errors (TM2.bR) along the
+the scan link gates left matching nothing (removed, and the second whole run
+on the same hand-off, with `--record`, passed it with 22 checks); `drc` fails on 17 TopMetal2 spacing errors (TM2.bR) along the
 north edge, where the wider die left a 2 um power-grid sliver beside the last
 full strap. Open: hold at the slow corner, port skew and the gate's slew, from
 the top group's tree spreading over 0.87 ns; setup on the scan paths and four
