@@ -227,7 +227,9 @@ nets, but ``electrical`` at 67 slew and 64 capacitance pins over at slow
 and ``u_vector_dealer/north_data[346]/Q`` at 1,480 fF. The reroute had sent
 those nets of the vector dealer round the crowded trunk. Its slack and clocks
 misses were those of the clean route within 0.05 ns (hold -0.961 ns at slow,
-port skew 0.862 ns). The hand-off therefore keeps the clean route, and the
+port skew 0.862 ns), and it ended ``SIGNOFF OPEN`` (22 passed; open gatesim,
+antenna, ir, drc, slack, clocks, electrical, levels), ``drc`` now counted
+under its pending row. The hand-off therefore keeps the clean route, and the
 antenna stage stays outside it, now at four threads as run here. The run's
 figures in ``runs/signoff.csv`` were put back to those of the recorded run
 on the clean route.
