@@ -132,14 +132,13 @@ Rail Tap columns (centre x)                  Edges
 ==== ======================================= ===============================
 VDD  587.88, 2,100.00, 3,438.48 um           south (y 2.50 um) and north
                                              (y 2,794.70 um)
-VSS  824.12, 2,090.00, 3,448.48 um           south and north
+VSS  577.88, 2,090.00, 3,448.48 um           south and north
 ==== ======================================= ===============================
 
-These are the taps of the hand-off of run Top closure build, second run. Its
-west VSS tap lies 236 um east of the west VDD tap, and the VSS drop reached
-1.38% at the spine's west end. The power grid stage now puts each VSS tap
-on the column paired with its VDD tap (577.88, 2,090.00 and 3,448.48 um),
-which the next build carries.
+Each VSS tap lies on the column paired with its VDD tap. In the hand-off of
+run Top closure build, second run, the west VSS tap lay at 824.12 um, 236 um
+east of the west VDD tap, and the VSS drop reached 1.38% at the spine's west
+end.
 
 The routed database, and the LEF written from it, mark as supply pins only the
 ends of the straps that reach the die edge: TopMetal2 straps on the west and
@@ -218,7 +217,8 @@ the derates 5% early and late in all of them.
      - ``clk_core``, ``clk_ring``, ``tck``, the five ``clk_gate_*``
      - every functional path and port budget. Each crossing between the three
        clocks and each path from a reset pin is bounded to 8.68 ns without
-       clock latency and has no hold check
+       clock latency and has no hold check. ``scan_in`` and ``scan_out`` must
+       stand still in this mode, and their paths are bounded the same way
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` 1, reset pins 1
      - the five ``clk_shift_*`` at 43.40 ns. ``clk_ring`` and ``tck`` are
@@ -229,7 +229,9 @@ the derates 5% early and late in all of them.
    * - ``capture``
      - ``test_mode`` 1, ``scan_en`` 0, reset pins 1
      - the five ``clk_gate_*`` at 8.68 ns
-     - every flop at the core period, the ring and TAP logic included
+     - every flop at the core period, the ring and TAP logic included. The
+       scan ports are bounded as in ``func``, since the tester neither drives
+       nor strobes them during a capture
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0
      - as in ``func``

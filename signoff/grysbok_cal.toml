@@ -114,6 +114,6 @@ reason = "held words, taken under the enable that the synchronised toggle of the
 sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2794.70],
                ["TopMetal2", 2100.00, 2.50], ["TopMetal2", 2100.00, 2794.70],
                ["TopMetal2", 3438.48, 2.50], ["TopMetal2", 3438.48, 2794.70]]
-sources.VSS = [["TopMetal2", 824.12, 2.50], ["TopMetal2", 824.12, 2794.70],
+sources.VSS = [["TopMetal2", 577.88, 2.50], ["TopMetal2", 577.88, 2794.70],
                ["TopMetal2", 2090.00, 2.50], ["TopMetal2", 2090.00, 2794.70],
                ["TopMetal2", 3448.48, 2.50], ["TopMetal2", 3448.48, 2794.70]]

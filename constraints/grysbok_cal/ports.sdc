@@ -44,17 +44,31 @@ if {$mode in {shift capture}} {
   block_outputs [get_ports {tdo tdo_oe}] $tap_outside $tap_latest
 }
 
-# Scan counts from the clocks of the chains' ends: a chain starts in the top group and ends in a segment of
-# one partition, whose four chains leave on scan_out[4k] to scan_out[4k+3]. (The budgets counted from the
-# shift clock generator's own flops on clk_core in the first whole run, some 6 ns ahead of the chains' ends.)
-block_inputs [get_ports {scan_en scan_in[*]}] $core_outside 2.0
-foreach k {0 1 2 3} {
-  if {$mode eq "shift"} {
-    set part_clock clk_shift_p$k
-  } else {
-    set part_clock clk_gate_p$k
+# Scan ports are driven and strobed only while the chains shift. In shift (and in the flow's constraints,
+# whose repair serves the shift paths too) they count from the clocks of the chains' ends: a chain starts in
+# the top group and ends in a segment of one partition, whose four chains leave on scan_out[4k] to
+# scan_out[4k+3]. (The budgets counted from the shift clock generator's own flops on clk_core in the first
+# whole run, some 6 ns ahead of the chains' ends.)
+if {$mode in {shift flow}} {
+  block_inputs [get_ports {scan_en scan_in[*]}] $core_outside 2.0
+  foreach k {0 1 2 3} {
+    if {$mode eq "shift"} {
+      set part_clock clk_shift_p$k
+    } else {
+      set part_clock clk_gate_p$k
+    }
+    set first [expr {4 * $k}]
+    block_outputs [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]" \
+      "scan_out\[[expr {$first + 2}]\]" "scan_out\[[expr {$first + 3}]\]"]] [at_mean_arrival $part_clock] 2.0
   }
-  set first [expr {4 * $k}]
-  block_outputs [get_ports [list "scan_out\[$first\]" "scan_out\[[expr {$first + 1}]\]" \
-    "scan_out\[[expr {$first + 2}]\]" "scan_out\[[expr {$first + 3}]\]"]] [at_mean_arrival $part_clock] 2.0
+} else {
+  # In the other modes scan_en is held at 0, the tester neither drives scan_in nor strobes scan_out, and
+  # the ports stand still, like the reset pins: each path from or to them is bounded to one core period
+  # and has no hold check. With the shift budgets here, func read -1.549 ns from scan_in into the scan
+  # inputs of ring and TAP flops and -1.119 ns to scan_out (runs/top_closure_2), paths that only shift uses.
+  block_inputs [get_ports scan_en] $core_outside 2.0
+  set_max_delay 8.68 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  set_max_delay 8.68 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }

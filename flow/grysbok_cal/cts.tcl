@@ -419,7 +419,10 @@ global_connect
 # timing repair on the built tree, with the port budgets taken from the registers' mean arrival
 estimate_parasitics -placement
 read_sdc constraints/grysbok_cal/flow.sdc
-repair_design
+# Repair keeps a fifth of each slew and capacitance limit in hand: after extraction the weight merge's
+# registers drove up to 392 fF against Liberty's 300 and 48 pins were over at the slow corner, nets that
+# the scaled placement estimate had put under the limit (runs/top_closure_2).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 join_regions
 detailed_placement -max_displacement {1000 200}

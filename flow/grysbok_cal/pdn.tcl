@@ -29,6 +29,88 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# pdngen leaves a narrow VDD TopMetal2 strip (2 um at y 2,789.32 um, 2.5 um at 7.03 um) beside the outermost
+# full straps, joined by TopVia2 to the TopMetal1 straps of the port rows. The northern one lies 4.32 um from
+# the 10 um VSS strap below it, over runs of 116 to 241 um, which breaks TM2.bR (at least 5 um beside a line
+# wider than 5 um over more than 50 um: 17 errors in runs/top_closure_2). Removing the strips took the port
+# rows' straps off the grid (PSM-0069), so each strip, with its vias, moves away from the wide strap of the
+# other net until the rule's spacing is met; it stays over the TopMetal1 straps that its vias land on.
+set die [$block getDieArea]
+set tm2_wide 5.0
+set tm2_wide_space 5.0
+set tm2_wide_run 50.0
+set tm2_layer [$tech findLayer TopMetal2]
+set moved_strips 0
+set moved_vias 0
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set wide {}
+  foreach swire [[$block findNet $other] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2_layer} continue
+      if {[$box getDY] > $tm2_wide * $dbu} {
+        lappend wide [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set strips {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $tm2_layer} continue
+      if {[$box getDX] > [$box getDY] && [$box getDY] <= $tm2_wide * $dbu} {
+        lappend strips $box
+      }
+    }
+    foreach box $strips {
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set shift 0
+      foreach shape $wide {
+        lassign $shape wx0 wy0 wx1 wy1
+        set run [expr {min($x1, $wx1) - max($x0, $wx0)}]
+        if {$run <= $tm2_wide_run * $dbu} continue
+        set need [expr {round(($tm2_wide_space + 0.1) * $dbu)}]
+        if {$wy1 <= $y0 && $y0 - $wy1 < $need} {
+          set shift [expr {max($shift, $need - ($y0 - $wy1))}]
+        } elseif {$wy0 >= $y1 && $wy0 - $y1 < $need} {
+          set shift [expr {min($shift, -($need - ($wy0 - $y1)))}]
+        }
+      }
+      if {$shift == 0} continue
+      if {$y0 + $shift < [$die yMin] || $y1 + $shift > [$die yMax]} {
+        error "pdn: the $net_name TopMetal2 strip at [expr {$y0 / double($dbu)}] um cannot move [expr {$shift / double($dbu)}] um inside the die"
+      }
+      set vias {}
+      foreach via_box [$swire getWires] {
+        if {![$via_box isVia]} continue
+        set via [$via_box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$via_box getTechVia]
+        }
+        if {[[$via getTopLayer] getName] ne "TopMetal2"} continue
+        lassign [$via_box getViaXY] vx vy
+        if {$vx >= $x0 && $vx <= $x1 && $vy >= $y0 && $vy <= $y1} {
+          lappend vias [list $via_box $vx $vy]
+        }
+      }
+      set type [$box getWireShapeType]
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $tm2_layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}] $type
+      foreach entry $vias {
+        lassign $entry via_box vx vy
+        set via [$via_box getBlockVia]
+        set via_type [$via_box getWireShapeType]
+        if {$via eq "NULL"} {
+          set via [$via_box getTechVia]
+        }
+        odb::dbSBox_destroy $via_box
+        odb::dbSBox_create $swire $via $vx [expr {$vy + $shift}] $via_type
+        incr moved_vias
+      }
+      incr moved_strips
+    }
+  }
+}
+puts "pdn: $moved_strips narrow TopMetal2 strips moved clear of the wide straps, with $moved_vias vias"
+
 
 # pdngen stops the top's TopMetal1 straps twice the layer's spacing short of a partition. The VDD rails of the
 # spine's outermost rows lie closer than that, so they got no via and were fed along Metal1 from the trunks

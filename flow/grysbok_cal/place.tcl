@@ -39,7 +39,10 @@ write_db $result_dir/4_1_global.odb
 # electrical and setup repair
 estimate_parasitics -placement
 buffer_ports
-repair_design
+# Repair keeps a fifth of each slew and capacitance limit in hand: after extraction the weight merge's
+# registers drove up to 392 fF against Liberty's 300 and 48 pins were over at the slow corner, nets that
+# the scaled placement estimate had put under the limit (runs/top_closure_2).
+repair_design -slew_margin 20 -cap_margin 20
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5.0 [get_lib_pins */sg13g2_tiehi/L_HI]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
