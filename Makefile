@@ -106,8 +106,18 @@ $(PART_DIR)/9_eco.odb: $(PART_DIR)/stamps/eco
 	  REPORT_SDC=constraints/cal_partition/flow.sdc $(PART_OPENROAD) flow/scripts/report_extracted.tcl \
 	  2>&1 | tee $(PART_DIR)/logs/9_report_after.log
 
+# Second ECO round on the first round's extraction: drivers of nets near their slew or capacitance limit
+# sized up, registers whose clock wire crosses the upper SRAM row split onto a buffer beside them.
+.PHONY: part-eco2
+part-eco2: $(PART_DIR)/9_eco_round2.odb
+$(PART_DIR)/stamps/eco2: $(PART_DIR)/9_eco.odb FORCE
+	@$(STAMP) $@ $< $(PART_DIR)/9_eco_after_slow.spef $(PART_DIR)/9_eco_after_fast.spef \
+	  flow/cal_partition/eco_round2.tcl flow/scripts/eco.tcl $(PART_FLOW)
+$(PART_DIR)/9_eco_round2.odb: $(PART_DIR)/stamps/eco2
+	$(call part_stage,flow/cal_partition/eco_round2.tcl,9_eco_round2)
+
 part-final: $(PART_DIR)/6_final.gds
-$(PART_DIR)/stamps/final: $(PART_DIR)/9_eco.odb FORCE
+$(PART_DIR)/stamps/final: $(PART_DIR)/9_eco_round2.odb FORCE
 	@$(STAMP) $@ $< flow/cal_partition/final.tcl scripts/gds_merge.sh $(PART_FLOW)
 $(PART_DIR)/6_final.gds: $(PART_DIR)/stamps/final
 	$(call part_stage,flow/cal_partition/final.tcl,10_final)

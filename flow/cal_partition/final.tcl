@@ -1,6 +1,6 @@
 source flow/scripts/kit.tcl
 set result_dir $::env(RESULT_DIR)
-open_stage $result_dir/9_eco.odb constraints/cal_partition/flow.sdc 1
+open_stage $result_dir/9_eco_round2.odb constraints/cal_partition/flow.sdc 1
 
 # Repair buffers, hold buffers and filler join the supply nets here. Their pins touch the rails already.
 global_connect
