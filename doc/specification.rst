@@ -625,6 +625,12 @@ Ports                                     Clock        External delay Internal b
 The ``tdo`` flop launches on the falling edge of ``tck``, so its output has half
 a period less the external delay. This is why the flop sits beside the pin.
 
+``scan_in`` and ``scan_out`` carry data only while the chains shift. In shift
+they have 2.0 ns of external delay, counted from the top's clock for
+``scan_in`` and from the clock of the driving partition for each
+``scan_out``. In the other modes they must stand still, and their paths are
+bounded to one core period without clock latency, like the reset pins.
+
 Partition ports
 ~~~~~~~~~~~~~~~
 

@@ -191,6 +191,26 @@ cell area without the macros.
      - 138 (global route), 0 after detailed route
      - 17 (sign-off drc, TM2.bR; extra sets not run)
      - 600,806
+   * - :doc:`partition_eco2` (second ECO round, whole sign-off)
+     - cal_partition
+     - GDS
+     - 29,655 synthesized
+     - +0.125
+     - 0
+     - +0.052
+     - 0
+     - 0 (sign-off drc)
+     - 545,285
+   * - :doc:`top_closure_3` (global route; detailed route not finished)
+     - grysbok_cal
+     - global route
+     - 35,711
+     - -0.196 (global route)
+     - -0.271
+     - n/a
+     - 169 (global route)
+     - first route ended with 10 shorts
+     - n/a
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -27,13 +27,18 @@ random starts), and the scan links into the partitions pass AND gates with
 `scan_en` (a functional path into a partition's scan input, and the
 equivalence checks' tool rows).
 
-The partition was rebuilt on an outline at 53% of its final layout and had a
-whole `signoff run` on its final database (run `partition_closure`): every
-timing, equivalence, RTL, gate-level, IR, LVS and mutant check passes; it is
-open in `electrical` (25 slew and 14 capacitance pins) and `clocks` (10 clock
-pins over the slew limit at typical), on nets that cross the upper SRAM row.
+The partition was rebuilt on an outline at 53% of its final layout (run
+`partition_closure`), and a second ECO round on its routed database (run
+`partition_eco2`) sized up the drivers of the nets that cross the upper SRAM
+row and split the registers whose clock wire crosses it onto buffers beside
+them. Its whole `signoff run` passed 28 checks, among them electrical
+(0 pins over), clocks, slack, DRC, LVS, IR, gate-level simulation and
+mutants, and failed `rtl`: 82 registers unmatched and 76 undecided, although
+`equiv` proved the final netlist equal to the synthesised one in the same run,
+and the `rtl` check alone on the same database passed 7 of 7. A second whole
+run was started.
 
-The top was rebuilt on that partition, routed clean and had a whole
+The top was rebuilt on the partition of `partition_closure`, routed clean and had a whole
 `signoff run` on its hand-off (run `top_closure_2`, on the flow of commit
 `d97e6ce`): SIGNOFF FAIL. Equivalence, RTL, LVS, routing, grid, power,
 mutants and coverage pass; `crossings` failed on a configuration entry that
@@ -46,6 +51,17 @@ weight-merge endpoints; 96 antenna nets; VSS drop 1.38% from a misplaced
 tap; one gate-level test. Every miss stands in `signoff/pending` with its
 figure and cause.
 
+A third top build (run `top_closure_3`) carries the answers to those misses:
+the TopMetal2 strips moved clear of the wide straps, VSS taps paired with the
+VDD taps, the top group's leaves balanced to its mean, hold repaired at both
+corners, a fifth of the slew and capacitance limits kept in hand, and the
+scan ports bounded like the reset pins outside shift (with that constraint,
+`crossings`, `constrained`, `exceptions` and `sdc` pass on the
+`top_closure_2` hand-off). It reached global route with -0.196 ns of setup,
+but its first detailed route ended with ten shorts of one repair buffer's net
+over a partition, and its second was still routing when this was written, so
+it has no sign-off yet.
+
 ![routed top](runs/images/grysbok_cal_closure2.png)
 
 Final top (run `top_closure_2`, colours by unit, partitions grey): the vector
@@ -57,14 +73,15 @@ four partitions.
 | Vector step at two lanes | at most 112 / L + 1.67 = 57.67 cycles | 57 cycles | bench `test=workload` |
 | Correlator lanes | 2 to 4, nearest 17,000 instances | 2 | `partition_lanes` |
 | 2x2 inversion | at most 28 cycles | 25 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 53% +- 1 point, 2.296 to 2.384 mm² | 1.600 at 53.47%, 1935.36 x 1209.60 um (2.341 mm²) | `partition_closure` |
+| Partition outline | 1.6:1 at 53% +- 1 point, 2.296 to 2.384 mm² | 1.600 at 53.49%, 1935.36 x 1209.60 um (2.341 mm²) | `partition_eco2` |
 | Partition size | 64,000 cells (limit; estimate 17,000 instances) | 29,655 synthesized | `partition_closure` |
-| Partition setup, slow, all modes | closed | closed | `partition_closure` |
-| Partition hold, fast, all modes | closed | closed | `partition_closure` |
-| Partition slew and capacitance | Liberty and SDC limits | 25 slew and 14 capacitance pins over | `partition_closure` (open) |
-| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.055%, VSS 0.079% | `partition_closure` |
-| Partition hold buffers | under 10% of cell area | 3.43% | own check `hold-buffers`, `partition_closure` |
-| Partition DRC, LVS, antennas | clean | clean | `partition_closure` |
+| Partition setup, slow, all modes | closed | +0.125 ns | `partition_eco2` |
+| Partition hold, fast, all modes | closed | +0.052 ns | `partition_eco2` |
+| Partition slew and capacitance | Liberty and SDC limits | 0 pins over (25 slew and 14 capacitance in `partition_closure`) | `partition_eco2` |
+| Partition clock-pin slew | 150 ps at typical | 105.9 ps (320.4 ps in `partition_closure`) | `partition_eco2` |
+| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `partition_eco2` |
+| Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
+| Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 138 gcells over, cleared by detailed routing (41 iterations) | `top_closure_2` (open) |
 | Top setup and hold, all modes | closed | setup -1.549 ns (scan inputs into ring and TAP flops), -1.119 ns on scan outputs, -1.008 ns on four weight-merge endpoints; hold -0.916 ns at slow from the partitions into the weight merge (212 endpoints), -0.096 ns at fast; recovery met | `top_closure_2` (open) |
@@ -78,7 +95,7 @@ four partitions.
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants`, `partition_closure` |
 | Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_2` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_2` (flow of commit `d97e6ce`) except where a row names `top_final`.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_2` (flow of commit `d97e6ce`) except where a row names `top_final`.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -137,13 +154,11 @@ thread count.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- Partition: 25 slew and 14 capacitance pins over, and 10 clock pins over the
-  slew limit at typical. The nets of the sequencer, register block and BIST
-  engine to the SRAMs' control pins, and those of the port B read registers to
-  the solver, cross the upper accumulator row: repair sizes them on a Steiner
-  estimate over the row while their routes go round it. Two placement regions
-  for the control units in the east strip were tried and withdrawn, because
-  both crowded the channel mouth (`runs/partition_closure.rst`).
+- Partition (`runs/partition_eco2.rst`): the whole sign-off run of the second
+  ECO round failed only `rtl`, on a database on which the check alone passed;
+  the cause of the difference is not known. The top has not yet been built on
+  this partition: its figures below rest on the partition of
+  `partition_closure`.
 - Top (`runs/top_closure_2.rst`): the top group's registers spread over
   0.87 ns about their mean at the slow corner, so 534 port registers are over
   the skew limit and hold misses at slow from the partitions into the weight
@@ -151,15 +166,17 @@ short:
   of slew, 660.8 fF). The west VSS tap fell one column east of its VDD tap on
   the wider die (VSS 1.38%). pdngen leaves 2 um TopMetal2 slivers beside the
   edge straps (17 TM2.bR errors), and removing them disconnected the
-  partitions' VDD in the grid check, so that cause is open. The next build
-  (`build/grysbok_cal_n3`, flow of the commit that adds the record) pairs the
-  taps, buffers the long clock wires, balances the top group's leaves and
-  repairs hold at both corners; it was in detailed routing when this was
-  written.
-- Top scan paths: the scan inputs miss setup into the scan inputs of ring and
-  TAP flops in func under the one-period crossing bound, and the scan outputs
-  leave the partitions about 2 ns late because each chain's last flop is far
-  from its pin inside the partition.
+  partitions' VDD in the grid check; the power grid stage now moves the
+  strips clear instead (run `top_closure_3`, not yet signed).
+- Top scan paths: outside shift the scan ports are now bounded to one core
+  period without clock latency, which removes the func misses from `scan_in`
+  into ring and TAP flops and to `scan_out`; their slack has not yet been read
+  on a routed top. In shift, where the tester uses them, every output met
+  setup in `top_closure_2` (22.9 ns of slack at slow on the worst output).
+- Top routing: legalisation can leave a repair buffer in the port rows under
+  a partition, whose net the router then takes over the partition (ten
+  shorts in the first route of `top_closure_3`). The detailed route stage now
+  moves such cells to the partition's spine or trunk side first.
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
@@ -167,7 +184,13 @@ short:
   routed database (305 diodes on 300 nets, the other nets' routes kept) left
   9 antenna nets and no routing violation, but its reroute sent nets of the
   vector dealer round the crowded trunk (67 slew and 64 capacitance pins over,
-  up to 10.48 ns and 1,480 fF), so the hand-off keeps the clean route.
+  up to 10.48 ns and 1,480 fF), so the hand-off keeps the clean route. 73 of
+  the 96 nets carry diodes. On `csr_rdata[100]`, read in full, the required
+  ratio rises (to 40,308) only at Metal5, so its diode joins the gate only
+  through Metal5 and does not protect it on the lower layers; the other 72
+  were not read net by net. The 23 nets without a diode span 168 to 306 um
+  but one (1,371 um); the flow gives diodes only to nets over 300 um that
+  carry no clock.
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
