@@ -71,16 +71,21 @@ The stage errored without a database. ``droute.tcl`` now moves any cell that
 legalisation left in the edge rows beside a partition, whose nets lead out of
 those rows and reach no port, to the partition's spine or trunk side nearest
 the centre of its other pins, and routes its nets again before detailed
-routing (here ``wire4511`` to (1335.8, 1234.6) um). The router then stops
-after 23 iterations and, if shorts remain, routes their nets again from their
-guides, and an unclean route is written to ``7_route_unclean.odb`` before
-the stage fails.
+routing (here ``wire4511`` to (1335.8, 1234.6) um). For the second route the
+stage also stopped the router after 23 iterations and routed the nets of any
+shorts left again from their guides (commit ``c4db2a0``).
 
 The second route (``build/grysbok_cal_n4s``, from the same global route with
 ``wire4511`` moved) went through its 23 iterations to 3 violations on two
 nets (``clknet_1_0_2_clk_top`` and ``u_bist_seq/_0371_``). Routing those two
-nets again disturbed the clock net's neighbours, and the router was at 8
-violations in that round when this record was written.
+nets again disturbed the clock net's neighbours: that round went from 56
+violations to 3, stayed at 3 for eleven iterations, and was at 15 after 27
+iterations when it was stopped to free the machine for the next build on the
+partition of :doc:`partition_eco2`. Routing the nets of the last shorts
+again did not converge, and on a clock net it disturbs too much, so the stage
+now lets the router run its full iterations again, and writes an unclean route
+to ``7_route_unclean.odb`` before it fails, so that a last short can be
+mended by ECO.
 
 Constraints on the last hand-off
 --------------------------------

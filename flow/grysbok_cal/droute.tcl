@@ -124,44 +124,11 @@ proc route_violations {report_file} {
   return $violations
 }
 
-# nets named in the router's report, the supplies aside
-proc violation_nets {report_file} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set report [open $report_file]
-  while {[gets $report line] >= 0} {
-    if {![string match "srcs:*" [string trim $line]]} continue
-    foreach source [lrange [string trim $line] 1 end] {
-      regsub {^net:} $source {} name
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $report
-  return [dict values $nets]
-}
-
-# Detailed routing stops after 23 iterations. On the third build the router had 2 shorts left at
-# iterations 20 to 23, then ripped up more and stayed at 7 to 12 shorts on Metal4 and Metal5 until its
-# last iteration. The nets of the shorts left are routed again from their guides.
+# detailed routing
 set_thread_count [ord::thread_count]
 set drc_report $report_dir/7_route_drc.rpt
-detailed_route -output_drc $drc_report -save_guide_updates -droute_end_iter 23 -verbose 1
+detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
 set violations [route_violations $drc_report]
-for {set round 1} {$round <= 3 && $violations > 0} {incr round} {
-  set nets [violation_nets $drc_report]
-  puts "droute: round $round, $violations violations on [llength $nets] nets: [lmap net $nets {$net getName}]"
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  detailed_route -output_drc $drc_report -verbose 1
-  set violations [route_violations $drc_report]
-}
 if {![design_is_routed]} {
   error "droute: the design has unrouted nets"
 }

@@ -59,8 +59,10 @@ scan ports bounded like the reset pins outside shift (with that constraint,
 `crossings`, `constrained`, `exceptions` and `sdc` pass on the
 `top_closure_2` hand-off). It reached global route with -0.196 ns of setup,
 but its first detailed route ended with ten shorts of one repair buffer's net
-over a partition, and its second was still routing when this was written, so
-it has no sign-off yet.
+over a partition. The second, with that buffer moved, came to 3 violations
+and was stopped while routing their nets again, so the build has no sign-off.
+The next top build starts from synthesis on the views of the partition of
+`partition_eco2`.
 
 ![routed top](runs/images/grysbok_cal_closure2.png)
 
