@@ -87,6 +87,29 @@ now lets the router run its full iterations again, and writes an unclean route
 to ``7_route_unclean.odb`` before it fails, so that a last short can be
 mended by ECO.
 
+Next build on the new partition
+-------------------------------
+
+``make top-groute TOP_DIR=build/grysbok_cal_n5`` at twelve threads, from
+synthesis, on the views of the partition of :doc:`partition_eco2` (written
+from ``build/cal_partition/6_final.odb``, one corner a session). The stray
+buffer move now runs in the global route stage, ahead of the diodes, so the
+global router no longer takes its net over the partition:
+
+::
+
+                                   first global route    with the move
+    overflowing gcells             170 (167 over u_part2) 4 (3 in the spine, 1 in a trunk)
+    setup at global route, slow    -0.318 ns             -0.460 ns
+    hold buffers flow/shift/capt   189 / 19 / 3 (fast; slow needed none)
+
+The partitions' registers now come 0.075 to 0.092 ns after the top's at slow
+in the north pair and -0.025 to +0.005 ns in the south pair (0.177 to
+0.194 ns and 0.047 to 0.088 ns on the old views). Its detailed route was
+started at twelve threads and had not ended when this record was written.
+
+.. image:: images/grysbok_cal_closure3_congestion.png
+
 Constraints on the last hand-off
 --------------------------------
 

@@ -9,6 +9,83 @@ set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 set_dont_use $repair_dont_use
 
+# Legalisation can leave a repair buffer in the port rows along the die edge beside a partition, with
+# its nets leading to the spine or a trunk. The router then ran such a net straight over the partition:
+# on the third build wire4511 of the weight output sat at (1327.7, 11.3) um between a trunk buffer and a
+# spine buffer, and its shorts with u_part2 were the last ten violations. Such a cell goes to the spine or
+# trunk side of the partition nearest the centre of its other pins, ahead of the diodes.
+set partition_boxes [lmap inst [partition_insts] {$inst getBBox}]
+set die [$block getDieArea]
+set low_edge [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]
+set high_edge [tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]]
+set strays {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_ANTENNACELL"} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $low_edge && $y < $high_edge} continue
+  set beside {}
+  foreach box $partition_boxes {
+    if {$x > [$box xMin] && $x + [$master getWidth] < [$box xMax]} {
+      set beside $box
+    }
+  }
+  if {$beside eq ""} continue
+  set xs {}
+  set ys {}
+  set ported 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getBTerms]] > 0} {
+      set ported 1
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [[$other_inst getMaster] getType] eq "CORE_ANTENNACELL"} continue
+      lassign [$other_inst getLocation] other_x other_y
+      lappend xs $other_x
+      lappend ys $other_y
+    }
+  }
+  if {$ported || $xs eq ""} continue
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  if {abs($centre_y - $y) < 60000} continue
+  set sides {}
+  if {[$beside yMin] > [$die yMin]} {
+    lappend sides [list $centre_x [expr {[$beside yMin] - 20000}]]
+  }
+  if {[$beside yMax] < [$die yMax]} {
+    lappend sides [list $centre_x [expr {[$beside yMax] + 5000}]]
+  }
+  if {[$beside xMin] > [$die xMin]} {
+    lappend sides [list [expr {[$beside xMin] - 20000}] $centre_y]
+  }
+  if {[$beside xMax] < [$die xMax]} {
+    lappend sides [list [expr {[$beside xMax] + 5000}] $centre_y]
+  }
+  set best {}
+  foreach side $sides {
+    lassign $side side_x side_y
+    set side_x [expr {max([$beside xMin] - 20000, min([$beside xMax] + 5000, $side_x))}]
+    set side_y [expr {max([$beside yMin] - 20000, min([$beside yMax] + 5000, $side_y))}]
+    set distance [expr {abs($side_x - $centre_x) + abs($side_y - $centre_y)}]
+    if {$best eq "" || $distance < [lindex $best 2]} {
+      set best [list $side_x $side_y $distance]
+    }
+  }
+  lappend strays [list $inst [lindex $best 0] [lindex $best 1]]
+}
+foreach stray $strays {
+  lassign $stray inst stray_x stray_y
+  puts "groute: [$inst getName] moved from [lmap value [$inst getLocation] {expr {$value / 1000.0}}] to\
+    [expr {$stray_x / 1000.0}] [expr {$stray_y / 1000.0}]"
+  $inst setLocation $stray_x $stray_y
+  $inst setPlacementStatus PLACED
+}
+puts "groute: [llength $strays] cells moved out of the edge rows beside a partition"
+
 # The partitions' abstracts give the top no antenna data for their output pins, so each of the top's gates
 # that a partition drives gets a diode beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -100,6 +177,7 @@ foreach net [$block getNets] {
   }
 }
 puts "groute: $long_diodes diodes at the gate inputs of $long_nets nets that span over $span_limit um"
+
 join_regions
 detailed_placement -max_displacement {1000 200}
 global_connect
