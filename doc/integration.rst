@@ -166,7 +166,7 @@ The drop of the chip grid up to the taps is outside both shares and belongs to
 the chip's budget.
 
 The static drop is open. The partition is within its share in the functional
-workload (0.055%, run ``partition_closure``) and in shift (0.023%, run
+workload (0.069%, run ``partition_eco2``) and in shift (0.023%, run
 ``top_closure_2``). The top's ``VDD`` grid is within its share (0.58% and
 0.32%), but its ``VSS`` grid misses it at the spine's west end in both
 workloads (1.38% and 0.67%), because the west ``VSS`` tap of that hand-off
@@ -399,9 +399,12 @@ The block is not signed off. Every open item stands in ``signoff/pending``
 with its figure, and the state of the design is kept in ``README.md`` and in
 the run table of ``runs/index.rst``.
 
-The partition has had three whole sign-off runs, the last two on its final
-database, and their misses stand in ``signoff/pending`` (run
-``partition_closure``). The top has had two whole sign-off runs on final
+The partition is signed off: after a second ECO round its whole sign-off run
+ended ``SIGNOFF PASS`` (run ``partition_eco2``). An earlier whole run on the
+same files failed only ``rtl``, which passed alone and in the later run. The
+top hand-off below is still built on the partition of run
+``partition_closure``, and the views in ``build/views`` were written from
+that pair, not from the signed-off partition. The top has had two whole sign-off runs on final
 databases, the last on the hand-off of run ``top_closure_2``, which ended
 ``SIGNOFF FAIL`` with the kit's extra DRC rule sets left out. On the final
 netlists of both levels of that run, the scan shift simulation through all 16
@@ -412,9 +415,8 @@ block testbench runs on the RTL are listed in ``tb/README.rst``.
 Open in ``signoff/pending`` are the top's setup on the scan paths and four
 weight-merge endpoints, hold at the slow corner, skew at the port registers,
 slew and capacitance on the top group's gate net, TopMetal2 spacing along the
-north edge, ``VSS`` drop, antennas and one gate-level test, and the
-partition's slew, capacitance and clock-pin slew. The following was not run or
-did not end:
+north edge, ``VSS`` drop, antennas and one gate-level test. The following
+was not run or did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * The kit's stricter antenna deck on the top's GDS.

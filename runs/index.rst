@@ -191,7 +191,7 @@ cell area without the macros.
      - 138 (global route), 0 after detailed route
      - 17 (sign-off drc, TM2.bR; extra sets not run)
      - 600,806
-   * - :doc:`partition_eco2` (second ECO round, whole sign-off)
+   * - :doc:`partition_eco2` (second ECO round, two whole sign-off runs, SIGNOFF PASS)
      - cal_partition
      - GDS
      - 29,655 synthesized

@@ -123,5 +123,27 @@ items, not seven, left 82 registers unmatched or only on one side
 ``equiv`` proved the final netlist equal to the synthesised one in the same
 run. The netlist differs from that of :doc:`partition_closure` only in cell
 sizes, 13 clock buffers, 5 hold buffers and 10 diodes. The cause of the
-difference between the two runs of the check is not known; the failure is
-listed, and a second whole run was started.
+difference between the two runs of the check is not known.
+
+A second whole run on the same files, at ten jobs (``-j 10 --record --out
+build/signoff/cal_partition_e2r2``, 43 minutes), passed every check, ``rtl``
+with 7 of 7 items::
+
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  electrical   37 of 37 items passed, 548 s
+    PASS  slack        78 of 78 items passed, 548 s
+    PASS  clocks       20 of 20 items passed, 753 s
+    PASS  ir           2 of 2 items passed, 914 s
+    PASS  gatesim      20 of 20 items passed, 983 s
+    PASS  rtl          7 of 7 items passed, 1074 s
+    PASS  mutants      2 of 2 items passed, 1171 s
+    PASS  drc          3 of 3 items passed, 2566 s
+    SIGNOFF PASS cal_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures, equal to the first run's, are in ``runs/signoff.csv``. The
+files were then copied into ``build/cal_partition`` (the same SHA-256 for
+``6_final.odb``, ``6_final.gds`` and ``1_synth.v``), with the stages'
+stamps written for that folder, so that ``make part-final`` takes them as
+built. The first run's ``rtl`` failure stays listed: the check failed once and
+passed twice on the same files, and why is not known. That run had three
+jobs and shared the machine with a detailed route of the top.

@@ -67,7 +67,7 @@ ended after 64 iterations (1 h 34 min) with 10, every one between
         srcs: inst:u_part2 net:u_weight_merge/u_output/net4511
         bbox = (756.8600, 282.1400) - (757.0600, 1229.6000) on Layer Metal5
 
-The stage errored without a database. ``droute.tcl`` now moves any cell that
+The stage errored without a database. ``droute.tcl`` was changed to move any cell that
 legalisation left in the edge rows beside a partition, whose nets lead out of
 those rows and reach no port, to the partition's spine or trunk side nearest
 the centre of its other pins, and routes its nets again before detailed

@@ -20,7 +20,7 @@ east edge.
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit `416a38d`; two
+The block is not signed off; its partition is. The RTL was frozen at commit `416a38d`; two
 changes have been made since, each named in its commit with its reason: the
 partitions' clock gates are held open in reset (the gate-level bench from
 random starts), and the scan links into the partitions pass AND gates with
@@ -31,12 +31,10 @@ The partition was rebuilt on an outline at 53% of its final layout (run
 `partition_closure`), and a second ECO round on its routed database (run
 `partition_eco2`) sized up the drivers of the nets that cross the upper SRAM
 row and split the registers whose clock wire crosses it onto buffers beside
-them. Its whole `signoff run` passed 28 checks, among them electrical
-(0 pins over), clocks, slack, DRC, LVS, IR, gate-level simulation and
-mutants, and failed `rtl`: 82 registers unmatched and 76 undecided, although
-`equiv` proved the final netlist equal to the synthesised one in the same run,
-and the `rtl` check alone on the same database passed 7 of 7. A second whole
-run was started.
+them. Its second whole `signoff run` gave **SIGNOFF PASS** for `cal_partition`
+(29 checks passed). The first whole run on the same files had failed only
+`rtl` (82 registers unmatched, 76 undecided), which passed alone and in the
+second run; the cause of that difference is not known.
 
 The top was rebuilt on the partition of `partition_closure`, routed clean and had a whole
 `signoff run` on its hand-off (run `top_closure_2`, on the flow of commit
@@ -61,8 +59,10 @@ scan ports bounded like the reset pins outside shift (with that constraint,
 but its first detailed route ended with ten shorts of one repair buffer's net
 over a partition. The second, with that buffer moved, came to 3 violations
 and was stopped while routing their nets again, so the build has no sign-off.
-The next top build starts from synthesis on the views of the partition of
-`partition_eco2`.
+The next build, from synthesis on the views of the signed-off partition,
+reached global route with 4 overflowing gcells (170 before the stray buffer
+was moved ahead of global routing) and -0.460 ns of setup; its detailed route
+was running at this writing.
 
 ![routed top](runs/images/grysbok_cal_closure2.png)
 
@@ -84,6 +84,7 @@ four partitions.
 | Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `partition_eco2` |
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 29 checks (a first run on the same files failed `rtl` only) | `partition_eco2` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 138 gcells over, cleared by detailed routing (41 iterations) | `top_closure_2` (open) |
 | Top setup and hold, all modes | closed | setup -1.549 ns (scan inputs into ring and TAP flops), -1.119 ns on scan outputs, -1.008 ns on four weight-merge endpoints; hold -0.916 ns at slow from the partitions into the weight merge (212 endpoints), -0.096 ns at fast; recovery met | `top_closure_2` (open) |
@@ -156,11 +157,10 @@ thread count.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- Partition (`runs/partition_eco2.rst`): the whole sign-off run of the second
-  ECO round failed only `rtl`, on a database on which the check alone passed;
-  the cause of the difference is not known. The top has not yet been built on
-  this partition: its figures below rest on the partition of
-  `partition_closure`.
+- Partition (`runs/partition_eco2.rst`): signed off. The first of its two
+  whole runs failed `rtl` on the same files on which the second passed; the
+  cause is not known. The top has not yet been built on this partition: its
+  figures below rest on the partition of `partition_closure`.
 - Top (`runs/top_closure_2.rst`): the top group's registers spread over
   0.87 ns about their mean at the slow corner, so 534 port registers are over
   the skew limit and hold misses at slow from the partitions into the weight
@@ -177,8 +177,9 @@ short:
   setup in `top_closure_2` (22.9 ns of slack at slow on the worst output).
 - Top routing: legalisation can leave a repair buffer in the port rows under
   a partition, whose net the router then takes over the partition (ten
-  shorts in the first route of `top_closure_3`). The detailed route stage now
-  moves such cells to the partition's spine or trunk side first.
+  shorts in the first route of `top_closure_3`). The global route stage now
+  moves such cells to the partition's spine or trunk side first (overflow 170
+  to 4 gcells on the next build).
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
