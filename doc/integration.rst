@@ -167,12 +167,13 @@ the chip's budget.
 
 The static drop is open. The partition is within its share in the functional
 workload (0.069%, run ``partition_eco2``) and in shift (0.023%, run
-``top_closure_2``). The top's ``VDD`` grid is within its share (0.58% and
-0.32%), but its ``VSS`` grid misses it at the spine's west end in both
-workloads (1.38% and 0.67%), because the west ``VSS`` tap of that hand-off
-lies one column east of its ``VDD`` tap (``signoff/pending`` rows
-``grysbok_cal:ir`` and ``shift_ir``). The sums of both levels are within
-1.6% in both workloads.
+``top_closure_4``). The top's ``VDD`` grid is within its share (0.599% and
+0.328%), but its ``VSS`` grid misses it at the spine's west end in both
+workloads (1.452% and 0.714%, run ``top_closure_4``), with the ``VSS`` taps
+now paired with the ``VDD`` taps. Along the spine the ``VSS`` drop rises from
+the centre trunk towards both ends while ``VDD`` stays flat; the cause is not
+found (``signoff/pending`` rows ``grysbok_cal:ir`` and ``shift_ir``). The
+sums of both levels are within 1.6% in both workloads (1.521% and 0.737%).
 
 Clocks and constraints
 ----------------------
@@ -402,28 +403,31 @@ the run table of ``runs/index.rst``.
 The partition is signed off: after a second ECO round its whole sign-off run
 ended ``SIGNOFF PASS`` (run ``partition_eco2``). An earlier whole run on the
 same files failed only ``rtl``, which passed alone and in the later run. The
-top hand-off below is still built on the partition of run
-``partition_closure``, and the views in ``build/views`` were written from
-that pair, not from the signed-off partition. The top has had two whole sign-off runs on final
-databases, the last on the hand-off of run ``top_closure_2``, which ended
-``SIGNOFF FAIL`` with the kit's extra DRC rule sets left out. On the final
-netlists of both levels of that run, the scan shift simulation through all 16
-chains, the four-state check of the control outputs after reset and memory
-BIST through the TAP, with and without injected faults, have passed. The
-block testbench runs on the RTL are listed in ``tb/README.rst``.
+top was rebuilt on the views of that partition and routed clean (run
+``top_closure_4``); its whole sign-off run ended ``SIGNOFF FAIL`` with the
+kit's extra DRC rule sets left out, and with ``drc``, ``lvs``, ``clocks``,
+``electrical`` and ``levels`` passing. On the final netlists of both levels
+of that run, the scan shift simulation through all 16 chains, the four-state
+check of the control outputs after reset and memory BIST through the TAP,
+with and without injected faults, have passed, and the project's own checks
+ran (flat timing and the shift drop fail with the sign-off misses; partition
+shape, channel widths and hold-buffer shares pass). The views in
+``build/views`` were written from the hand-off of run ``top_closure_2`` and
+its older partition, not from this build. The block testbench runs on the
+RTL are listed in ``tb/README.rst``.
 
-Open in ``signoff/pending`` are the top's setup on the scan paths and four
-weight-merge endpoints, hold at the slow corner, skew at the port registers,
-slew and capacitance on the top group's gate net, TopMetal2 spacing along the
-north edge, ``VSS`` drop, antennas and one gate-level test. The following
-was not run or did not end:
+Open in ``signoff/pending`` are the top's setup on 17 weight-merge endpoints,
+hold on the vector input ports, ``VSS`` drop, antennas and one gate-level
+test; a timing ECO stage for the first two was routing when this was
+written. The following was not run or did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * The kit's stricter antenna deck on the top's GDS.
 * An antenna repair of the top that the hand-off can take. The ECO on the
   routed database converged to 9 antenna nets, but its reroute broke the slew
   and load limits on nets of the vector dealer, so the hand-off keeps the
-  clean route with its 96 antenna nets (``grysbok_cal:antenna``).
+  clean route with its antenna nets (100 in run ``top_closure_4``,
+  ``grysbok_cal:antenna``).
 * A run record of ``make views``: the views of both levels were built from
   the hand-off of run ``top_closure_2`` and its partition, and no record
   quotes them yet.

@@ -211,6 +211,16 @@ cell area without the macros.
      - 169 (global route)
      - first route ended with 10 shorts
      - n/a
+   * - :doc:`top_closure_4` (first build on the signed-off partition: route, whole sign-off, own checks; timing ECO routing)
+     - grysbok_cal
+     - GDS
+     - 35,734
+     - -0.331
+     - -2.475 (func, slow)
+     - -0.036
+     - 4 (global route), 0 after detailed route
+     - 0 (sign-off drc; extra sets not run)
+     - 634,779
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

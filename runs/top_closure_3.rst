@@ -106,7 +106,8 @@ global router no longer takes its net over the partition:
 The partitions' registers now come 0.075 to 0.092 ns after the top's at slow
 in the north pair and -0.025 to +0.005 ns in the south pair (0.177 to
 0.194 ns and 0.047 to 0.088 ns on the old views). Its detailed route was
-started at twelve threads and had not ended when this record was written.
+started at twelve threads and had not ended when this record was written. The
+build continues in :doc:`top_closure_4`.
 
 .. image:: images/grysbok_cal_closure3_congestion.png
 

@@ -18,7 +18,7 @@ define top_stage
 	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-eco top-final
 
 # one corner a session
 top-views: $(TOP_VIEW_FILES)
@@ -107,6 +107,23 @@ $(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
 	@mkdir -p $(TOP_DIR)/logs
 	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads $(ANTENNA_THREADS) -exit flow/grysbok_cal/antenna.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/7_antenna.log
+
+# Timing ECO on the routed top (runs/top_closure_4): the route extracted as sign-off extracts it, cells on
+# paths near a setup miss at slow sized up in place, hold repaired at fast in each mode on the extraction
+# (one corner and one mode a session), then the changed cells legalised and the whole top routed again from a
+# fresh global route. top-final does not take its database until a sign-off run has read it.
+top-eco: $(TOP_DIR)/7_eco.odb
+$(TOP_DIR)/stamps/eco: $(TOP_DIR)/7_route.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/eco_extract.tcl flow/grysbok_cal/eco_setup.tcl flow/grysbok_cal/eco_hold.tcl \
+	  flow/grysbok_cal/eco_route.tcl flow/scripts/eco.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_eco.odb: $(TOP_DIR)/stamps/eco
+	$(call top_stage,flow/grysbok_cal/eco_extract.tcl,7_eco_extract)
+	$(call top_stage,flow/grysbok_cal/eco_setup.tcl,7_eco_setup)
+	for mode in func shift capture; do \
+	  ECO_MODE=$$mode RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/eco_hold.tcl 2>&1 \
+	    | tee $(TOP_DIR)/logs/7_eco_hold_$$mode.log; \
+	done
+	$(call top_stage,flow/grysbok_cal/eco_route.tcl,7_eco_route)
 
 # hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef

@@ -36,39 +36,36 @@ them. Its second whole `signoff run` gave **SIGNOFF PASS** for `cal_partition`
 `rtl` (82 registers unmatched, 76 undecided), which passed alone and in the
 second run; the cause of that difference is not known.
 
-The top was rebuilt on the partition of `partition_closure`, routed clean and had a whole
-`signoff run` on its hand-off (run `top_closure_2`, on the flow of commit
-`d97e6ce`): SIGNOFF FAIL. Equivalence, RTL, LVS, routing, grid, power,
-mutants and coverage pass; `crossings` failed on a configuration entry that
-the scan link gates left matching nothing (removed, and the second whole run
-on the same hand-off, with `--record`, passed it with 22 checks); `drc` fails on 17 TopMetal2 spacing errors (TM2.bR) along the
-north edge, where the wider die left a 2 um power-grid sliver beside the last
-full strap. Open: hold at the slow corner, port skew and the gate's slew, from
-the top group's tree spreading over 0.87 ns; setup on the scan paths and four
-weight-merge endpoints; 96 antenna nets; VSS drop 1.38% from a misplaced
-tap; one gate-level test. Every miss stands in `signoff/pending` with its
-figure and cause.
+The top was rebuilt from synthesis on the views of the signed-off partition
+(run `top_closure_4`, flow of commit `47b950e`) and routed clean in 19
+iterations. Its whole `signoff run` ended SIGNOFF FAIL with 22 checks passed;
+`drc`, `clocks`, `electrical` and `levels` failed only because their pending
+rows had nothing left to hold, so they pass and the rows are removed: no
+error on the kit's main DRC rule sets (the TopMetal2 spacing errors are gone),
+port skew 0.289 ns against 0.5, no slew or capacitance pin over its limit,
+and the partition's run passing. Open at the top:
 
-A third top build (run `top_closure_3`) carries the answers to those misses:
-the TopMetal2 strips moved clear of the wide straps, VSS taps paired with the
-VDD taps, the top group's leaves balanced to its mean, hold repaired at both
-corners, a fifth of the slew and capacitance limits kept in hand, and the
-scan ports bounded like the reset pins outside shift (with that constraint,
-`crossings`, `constrained`, `exceptions` and `sdc` pass on the
-`top_closure_2` hand-off). It reached global route with -0.196 ns of setup,
-but its first detailed route ended with ten shorts of one repair buffer's net
-over a partition. The second, with that buffer moved, came to 3 violations
-and was stopped while routing their nets again, so the build has no sign-off.
-The next build, from synthesis on the views of the signed-off partition,
-reached global route with 4 overflowing gcells (170 before the stray buffer
-was moved ahead of global routing) and -0.460 ns of setup; its detailed route
-was running at this writing.
+- setup -0.331 ns at slow on 17 endpoints of the weight merge, through
+  single-drive NAND3 gates with 0.9 to 1.4 ns of slew;
+- hold -0.036 ns at fast (145 endpoints) on the vector input ports into the
+  dealer's registers, whose clock comes after the top group's mean;
+- `VSS` drop 1.452% against 0.6% at the spine's west end (`VDD` 0.599%),
+  with the taps now paired; the drop rises from the centre trunk towards both
+  ends of the spine, and the cause is not found;
+- 100 antenna nets; one gate-level test (`test=test_clocks`).
 
-![routed top](runs/images/grysbok_cal_closure2.png)
+A timing ECO stage (`make top-eco`: cells on the failing paths sized up,
+hold repaired at fast in each mode, both on the extraction of the route, then
+the whole top routed again) reached +0.171 ns of setup at slow and +0.05 ns
+of hold at fast in its own sessions; its route was running at this writing,
+and the hand-off does not take it until a sign-off run has read it. Every
+miss stands in `signoff/pending` with its figure and cause.
 
-Final top (run `top_closure_2`, colours by unit, partitions grey): the vector
-dealer, beam pipeline and weight merge in the spine and the trunks between the
-four partitions.
+![routed top](runs/images/grysbok_cal_closure4.png)
+
+Routed top (run `top_closure_4`, before its ECO; colours by unit, partitions
+grey): the vector dealer, beam pipeline and weight merge in the spine and the
+trunks between the four partitions.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -86,19 +83,20 @@ four partitions.
 | Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
 | Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 29 checks (a first run on the same files failed `rtl` only) | `partition_eco2` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
-| Top global route | no overflow (review B1, B2, P6) | 138 gcells over, cleared by detailed routing (41 iterations) | `top_closure_2` (open) |
-| Top setup and hold, all modes | closed | setup -1.549 ns (scan inputs into ring and TAP flops), -1.119 ns on scan outputs, -1.008 ns on four weight-merge endpoints; hold -0.916 ns at slow from the partitions into the weight merge (212 endpoints), -0.096 ns at fast; recovery met | `top_closure_2` (open) |
+| Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
+| Top setup and hold, all modes | closed | setup -0.331 ns at slow (17 weight-merge endpoints); hold -0.036 ns at fast, -0.019 ns at slow (vector input ports into the dealer); recovery and removal met | `top_closure_4` (open) |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 1.38% (workload), the west VSS tap 236 um from its VDD tap | `top_closure_2` (open) |
-| Top hold buffers | under 8% of cell area | 2.25% | own check `hold-buffers`, `top_closure_2` |
-| Top size | 37,000 cells (limit) | 18,505 synthesized, 34,194 placed (5,731 diodes) | `top_closure_2` |
-| Top DRC, LVS, antennas | clean | 17 TM2.bR errors on the main rule sets (extra sets not run), LVS clean, routing clean, 96 antenna nets | `top_closure_2` (open) |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.452% (workload); shift VDD 0.328%, VSS 0.714% | `top_closure_4` (open) |
+| Top hold buffers | under 8% of cell area | 0.58% | own check `hold-buffers`, `top_closure_4` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 35,734 placed | `top_closure_4` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 100 antenna nets | `top_closure_4` (open) |
+| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.289 ns, clock slew 76.5 ps, 0 slew and capacitance pins over | `top_closure_4` |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `signoff run --only mutants`, `partition_closure` |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_2` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_4`, `partition_closure` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_4` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_2` (flow of commit `d97e6ce`) except where a row names `top_final`.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_4` (flow of commit `47b950e`, before its ECO) except where a row names another run.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -128,7 +126,7 @@ off.
 
     make ci                 # the test command: what CI runs on every landing
     make part-final         # partition: synthesis to GDS, ECO included (build/cal_partition/6_final.*)
-    make top-final          # top on the partition's views, synthesis to GDS (build/grysbok_cal/6_final.*)
+    make top-final          # top on the partition's views, synthesis to GDS, timing ECO included (build/grysbok_cal/6_final.*)
     make signoff            # both levels from the sources to GDS, both sign-off runs and the own checks
     make views              # hand-off views of both levels into build/views/ (GDS, LEF, Liberty, Verilog, SPEF, SDC)
     make chains             # the 16 chain descriptions from the final netlists into build/chains/
@@ -159,41 +157,28 @@ short:
 
 - Partition (`runs/partition_eco2.rst`): signed off. The first of its two
   whole runs failed `rtl` on the same files on which the second passed; the
-  cause is not known. The top has not yet been built on this partition: its
-  figures below rest on the partition of `partition_closure`.
-- Top (`runs/top_closure_2.rst`): the top group's registers spread over
-  0.87 ns about their mean at the slow corner, so 534 port registers are over
-  the skew limit and hold misses at slow from the partitions into the weight
-  merge. The top group's shift gate drives the clone trees' long wire (4.148 ns
-  of slew, 660.8 fF). The west VSS tap fell one column east of its VDD tap on
-  the wider die (VSS 1.38%). pdngen leaves 2 um TopMetal2 slivers beside the
-  edge straps (17 TM2.bR errors), and removing them disconnected the
-  partitions' VDD in the grid check; the power grid stage now moves the
-  strips clear instead (run `top_closure_3`, not yet signed).
-- Top scan paths: outside shift the scan ports are now bounded to one core
-  period without clock latency, which removes the func misses from `scan_in`
-  into ring and TAP flops and to `scan_out`; their slack has not yet been read
-  on a routed top. In shift, where the tester uses them, every output met
-  setup in `top_closure_2` (22.9 ns of slack at slow on the worst output).
-- Top routing: legalisation can leave a repair buffer in the port rows under
-  a partition, whose net the router then takes over the partition (ten
-  shorts in the first route of `top_closure_3`). The global route stage now
-  moves such cells to the partition's spine or trunk side first (overflow 170
-  to 4 gcells on the next build).
+  cause is not known.
+- Top (`runs/top_closure_4.rst`): setup -0.331 ns on 17 weight-merge
+  endpoints and hold -0.036 ns at fast on the vector input ports. The timing
+  ECO stage sized 120 cells and repaired hold in its own sessions; its whole
+  route was running at this writing. Keeping the other nets' wires in the
+  ECO's route did not converge (11,758 violations after five iterations,
+  6,989 of them TopMetal1 shorts), so the stage routes the top afresh.
+- Top `VSS` drop: 1.452% in the workload and 0.714% in shift against 0.6%,
+  at the spine's west end, with the taps paired; `VDD` is within its share.
+  The drop rises from the centre trunk to both ends of the spine; the cause is
+  not found.
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
-- The top's antenna nets: 96 after the clean route. The antenna ECO on the
-  routed database (305 diodes on 300 nets, the other nets' routes kept) left
-  9 antenna nets and no routing violation, but its reroute sent nets of the
-  vector dealer round the crowded trunk (67 slew and 64 capacitance pins over,
-  up to 10.48 ns and 1,480 fF), so the hand-off keeps the clean route. 73 of
-  the 96 nets carry diodes. On `csr_rdata[100]`, read in full, the required
-  ratio rises (to 40,308) only at Metal5, so its diode joins the gate only
-  through Metal5 and does not protect it on the lower layers; the other 72
-  were not read net by net. The 23 nets without a diode span 168 to 306 um
-  but one (1,371 um); the flow gives diodes only to nets over 300 um that
-  carry no clock.
+- The top's antenna nets: 100 after the clean route (96 on `top_closure_2`).
+  The antenna ECO on the routed database of `top_closure_2` (305 diodes on 300
+  nets) left 9 antenna nets and no routing violation, but its reroute sent
+  nets of the vector dealer round the crowded trunk (67 slew and 64
+  capacitance pins over), so it is not in the flow. On `csr_rdata[100]` of
+  that build, read in full, the required ratio rises (to 40,308) only at
+  Metal5, so its diode joins the gate only through Metal5 and does not
+  protect it on the lower layers; the other nets were not read net by net.
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
@@ -204,5 +189,6 @@ short:
   the antennas at the partitions' edges that `signoff` does not see.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
   figures above. `make views` built the views of both levels from the hand-off
-  of run `top_closure_2` and its partition (`build/views/`), and `make chains`
-  the 16 chain descriptions.
+  of run `top_closure_2` and its partition (`build/views/`), not yet from
+  `top_closure_4`; `make chains` wrote the 16 chain descriptions from the
+  `top_closure_4` databases.
