@@ -406,8 +406,8 @@ same files failed only ``rtl``, which passed alone and in the later run. The
 top was rebuilt on the views of that partition and routed clean (run
 ``top_closure_4``); its whole sign-off run ended ``SIGNOFF FAIL`` with the
 kit's extra DRC rule sets left out, and with ``drc``, ``lvs``, ``clocks``,
-``electrical`` and ``levels`` passing. On the final netlists of both levels
-of that run, the scan shift simulation through all 16 chains, the four-state
+``electrical`` and ``levels`` passing. On the final netlists of both levels,
+before and after the ECO, the scan shift simulation through all 16 chains, the four-state
 check of the control outputs after reset and memory BIST through the TAP,
 with and without injected faults, have passed, and the project's own checks
 ran (flat timing and the shift drop fail with the sign-off misses; partition
@@ -416,10 +416,11 @@ shape, channel widths and hold-buffer shares pass). The views in
 its older partition, not from this build. The block testbench runs on the
 RTL are listed in ``tb/README.rst``.
 
-Open in ``signoff/pending`` are the top's setup on 17 weight-merge endpoints,
-hold on the vector input ports, ``VSS`` drop, antennas and one gate-level
-test; a timing ECO stage for the first two was routing when this was
-written. The following was not run or did not end:
+The top's hand-off now includes a timing ECO (run ``top_closure_4``), whose
+whole sign-off run ended ``SIGNOFF FAIL`` with 25 checks passed. Open in
+``signoff/pending`` are the top's setup on 8 weight-merge endpoints, hold on
+one scan input in shift, one capacitance pin, ``VSS`` drop, antennas and one
+gate-level test. The following was not run or did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * The kit's stricter antenna deck on the top's GDS.

@@ -211,7 +211,7 @@ cell area without the macros.
      - 169 (global route)
      - first route ended with 10 shorts
      - n/a
-   * - :doc:`top_closure_4` (first build on the signed-off partition: route, whole sign-off, own checks; timing ECO routing)
+   * - :doc:`top_closure_4` (first build on the signed-off partition: route, whole sign-off, own checks; timing ECO, second whole sign-off)
      - grysbok_cal
      - GDS
      - 35,734
@@ -221,6 +221,16 @@ cell area without the macros.
      - 4 (global route), 0 after detailed route
      - 0 (sign-off drc; extra sets not run)
      - 634,779
+   * - :doc:`top_closure_4` after its timing ECO (fresh route)
+     - grysbok_cal
+     - GDS
+     - 36,242
+     - -0.218
+     - -0.547 (func, slow)
+     - -0.064
+     - 34 (global route), 0 after detailed route
+     - 0 (sign-off drc; extra sets not run)
+     - 643,662
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -160,10 +160,56 @@ iterations (51 min) it had 11,758 violations, 6,989 of them shorts on
 TopMetal1, which carried 91,917 um of wire against 50,813 um in the first
 route; it was stopped. The step now removes every signal wire and routes the
 top afresh with the global route settings of ``groute.tcl``: 34 overflowing
-gcells (2 at most in one gcell, along the west pins), then detailed routing,
-which was at 267 violations after eight iterations when this record was
-written. ``top-final`` still takes the first route until a sign-off run has
-read the ECO's.
+gcells (2 at most in one gcell, along the west pins), then a detailed route
+that stayed at 5 shorts for five iterations and ended clean after 16 (1 h
+54 min at twelve threads, 4.459 m of wire, 276,652 vias, 67 antenna nets).
+``top-final`` now takes the ECO's database (36,242 cells, 508 more than the
+first route: the hold buffers). The flow's own
+report on it: setup +0.380 ns at slow, hold +0.119 ns at slow and +0.020 ns
+at fast.
+
+Whole sign-off run after the ECO
+--------------------------------
+
+``signoff run signoff/grysbok_cal.toml -j 10 --record --out
+build/signoff/grysbok_cal_c5``, 38 min. Excerpt in
+``runs/excerpts/grysbok_cal_signoff_5.txt``::
+
+    SIGNOFF FAIL grysbok_cal (not signed off): 25 passed; failed: electrical;
+    open: gatesim, antenna, ir, slack
+
+::
+
+                                       before the ECO            after the ECO
+    setup, slow                        -0.331 ns (17 endpoints)  -0.218 ns (8 endpoints)
+    hold, fast                         -0.036 ns (145)           -0.064 ns (1, shift)
+    hold, slow / typical               -0.019 / -0.025 ns        met / -0.029 ns (1, shift)
+    capacitance pins over, slow        0 (worst 278.6 fF)        1 (304 fF against 300)
+    slew pins over, slow               0 (worst 2.191 ns)        0 (worst 2.196 ns)
+    port skew, slow, top group         0.289 ns                  0.338 ns
+    clock-pin slew, typical            76.5 ps                   78.7 ps
+    IR VDD / VSS, workload             0.599% / 1.452%           0.599% / 1.454%
+    antenna nets                       100                       67
+    DRC, LVS, levels                   pass                      pass
+    cells placed / cell area           35,734 / 634,779 um2      36,242 / 643,662 um2
+    power                              181.8 mW                  182.5 mW
+
+The ECO sized and repaired on the first route's extraction, and the fresh
+route then moved every wire, so its own figures (+0.171 ns and +0.05 ns) do
+not carry over in full:
+
+- Setup -0.218 ns on 8 weight-merge endpoints, now from
+  ``g_queue[3].u_queue/words[0]`` to ``merge_tag[4]``.
+- Hold -0.064 ns at fast and -0.029 ns at typical in shift on one endpoint,
+  ``scan_in[1]`` into ``u_ring_node/main_data[18]/SCD``, which the ECO's
+  shift session did not find on the first route's extraction (its worst there
+  was +0.028 ns). The 145 vector-input endpoints pass.
+- ``u_bist_seq/mbist_status[64]/Q`` drives 304 fF against 300 at slow in
+  every mode (the pending row ``grysbok_cal:electrical`` is new).
+
+A second round on the routed ECO database that keeps the routes (in-place
+sizing and a hold buffer at the one scan input, with the incremental route
+that the partition's ECO uses) is the next step; it was not run.
 
 .. image:: images/grysbok_cal_closure4.png
 
@@ -173,8 +219,11 @@ partitions grey).
 Not run
 -------
 
-No sign-off run, own check or view has been made from the ECO's database yet.
 The views in ``build/views`` are still those of :doc:`top_closure_2` and the
 old partition: ``make views`` was not run on this build. The antenna repair
-of the top is not part of this build (100 nets, ``grysbok_cal:antenna``), and
-the kit's extra DRC rule sets were left out as before (``top_drc_extra``).
+of the top is not part of this build (``grysbok_cal:antenna``), and the kit's
+extra DRC rule sets were left out as before (``top_drc_extra``). On the ECO's
+database, ``make scan-shift`` (107,504 bits, no mismatch), ``make chains``,
+``make netlist-xcheck NETLIST=final`` and ``make netlist-bist NETLIST=final``
+pass; the own checks on the run after the ECO are quoted below if they ended
+before this record was written.

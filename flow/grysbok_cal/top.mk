@@ -111,7 +111,7 @@ $(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
 # Timing ECO on the routed top (runs/top_closure_4): the route extracted as sign-off extracts it, cells on
 # paths near a setup miss at slow sized up in place, hold repaired at fast in each mode on the extraction
 # (one corner and one mode a session), then the changed cells legalised and the whole top routed again from a
-# fresh global route. top-final does not take its database until a sign-off run has read it.
+# fresh global route (keeping the other nets' wires did not converge). top-final takes its database.
 top-eco: $(TOP_DIR)/7_eco.odb
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/eco_extract.tcl flow/grysbok_cal/eco_setup.tcl flow/grysbok_cal/eco_hold.tcl \
@@ -129,7 +129,7 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/stamps/eco
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
 TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
 top-final: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_route.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_eco.odb FORCE
 	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
 	  scripts/gds_merge.sh $(TOP_FLOW)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final

@@ -54,12 +54,15 @@ and the partition's run passing. Open at the top:
   ends of the spine, and the cause is not found;
 - 100 antenna nets; one gate-level test (`test=test_clocks`).
 
-A timing ECO stage (`make top-eco`: cells on the failing paths sized up,
-hold repaired at fast in each mode, both on the extraction of the route, then
-the whole top routed again) reached +0.171 ns of setup at slow and +0.05 ns
-of hold at fast in its own sessions; its route was running at this writing,
-and the hand-off does not take it until a sign-off run has read it. Every
-miss stands in `signoff/pending` with its figure and cause.
+A timing ECO stage (`make top-eco`, now part of `make top-final`) sizes up
+120 cells on the failing paths and repairs hold at fast in each mode, both on
+the extraction of the route, then routes the whole top afresh (keeping the
+other nets' wires did not converge). The whole sign-off run on its hand-off
+ended SIGNOFF FAIL with 25 checks passed: setup -0.218 ns on 8 weight-merge
+endpoints, hold -0.064 ns on one scan input in shift (the 145 vector-input
+endpoints pass), one capacitance pin at 304 fF against 300 (new), `VSS` drop
+1.454%, 67 antenna nets and `test=test_clocks` open. Every miss stands in
+`signoff/pending` with its figure and cause.
 
 ![routed top](runs/images/grysbok_cal_closure4.png)
 
@@ -84,19 +87,19 @@ trunks between the four partitions.
 | Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 29 checks (a first run on the same files failed `rtl` only) | `partition_eco2` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
-| Top setup and hold, all modes | closed | setup -0.331 ns at slow (17 weight-merge endpoints); hold -0.036 ns at fast, -0.019 ns at slow (vector input ports into the dealer); recovery and removal met | `top_closure_4` (open) |
+| Top setup and hold, all modes | closed | setup -0.218 ns at slow (8 weight-merge endpoints); hold -0.064 ns at fast in shift (one scan input); recovery and removal met (before the ECO: -0.331 ns, 17 endpoints; hold -0.036 ns, 145 endpoints) | `top_closure_4` (open) |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.452% (workload); shift VDD 0.328%, VSS 0.714% | `top_closure_4` (open) |
-| Top hold buffers | under 8% of cell area | 0.58% | own check `hold-buffers`, `top_closure_4` |
-| Top size | 37,000 cells (limit) | 18,505 synthesized, 35,734 placed | `top_closure_4` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 100 antenna nets | `top_closure_4` (open) |
-| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.289 ns, clock slew 76.5 ps, 0 slew and capacitance pins over | `top_closure_4` |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.454% (workload); shift VDD 0.328%, VSS 0.714% (before the ECO) | `top_closure_4` (open) |
+| Top hold buffers | under 8% of cell area | 0.58% before the ECO | own check `hold-buffers`, `top_closure_4` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,242 placed | `top_closure_4` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 67 antenna nets | `top_closure_4` (open) |
+| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.338 ns, clock slew 78.7 ps, 0 slew pins and 1 capacitance pin over (304 fF against 300; none before the ECO) | `top_closure_4` (electrical open) |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_4`, `partition_closure` |
 | Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_4` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_4` (flow of commit `47b950e`, before its ECO) except where a row names another run.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_4` after its timing ECO (flow of this commit) except where a row says before the ECO or names another run.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -158,12 +161,14 @@ short:
 - Partition (`runs/partition_eco2.rst`): signed off. The first of its two
   whole runs failed `rtl` on the same files on which the second passed; the
   cause is not known.
-- Top (`runs/top_closure_4.rst`): setup -0.331 ns on 17 weight-merge
-  endpoints and hold -0.036 ns at fast on the vector input ports. The timing
-  ECO stage sized 120 cells and repaired hold in its own sessions; its whole
-  route was running at this writing. Keeping the other nets' wires in the
-  ECO's route did not converge (11,758 violations after five iterations,
-  6,989 of them TopMetal1 shorts), so the stage routes the top afresh.
+- Top (`runs/top_closure_4.rst`): after the timing ECO, setup -0.218 ns on
+  8 weight-merge endpoints, hold -0.064 ns on `scan_in[1]` into the ring
+  node in shift, and one capacitance pin over (304 fF against 300). The ECO
+  sized and repaired on the first route's extraction and then routed afresh,
+  so its figures did not carry over in full; a second round that keeps the
+  routes was not run. Keeping the other nets' wires in the ECO's route did not
+  converge (11,758 violations after five iterations, 6,989 of them TopMetal1
+  shorts).
 - Top `VSS` drop: 1.452% in the workload and 0.714% in shift against 0.6%,
   at the spine's west end, with the taps paired; `VDD` is within its share.
   The drop rises from the centre trunk to both ends of the spine; the cause is
@@ -171,7 +176,8 @@ short:
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
-- The top's antenna nets: 100 after the clean route (96 on `top_closure_2`).
+- The top's antenna nets: 67 after the ECO's route (100 after the first route of
+  `top_closure_4`, 96 on `top_closure_2`).
   The antenna ECO on the routed database of `top_closure_2` (305 diodes on 300
   nets) left 9 antenna nets and no routing violation, but its reroute sent
   nets of the vector dealer round the crowded trunk (67 slew and 64
