@@ -412,8 +412,8 @@ check of the control outputs after reset and memory BIST through the TAP,
 with and without injected faults, have passed, and the project's own checks
 ran (flat timing and the shift drop fail with the sign-off misses; partition
 shape, channel widths and hold-buffer shares pass). The views in
-``build/views`` were written from the hand-off of run ``top_closure_2`` and
-its older partition, not from this build. The block testbench runs on the
+``build/views`` were written by ``make views`` from this build's hand-off
+after the ECO and the signed-off partition (391 s). The block testbench runs on the
 RTL are listed in ``tb/README.rst``.
 
 The top's hand-off now includes a timing ECO (run ``top_closure_4``), whose
@@ -429,8 +429,8 @@ gate-level test. The following was not run or did not end:
   and load limits on nets of the vector dealer, so the hand-off keeps the
   clean route with its antenna nets (100 in run ``top_closure_4``,
   ``grysbok_cal:antenna``).
-* A run record of ``make views``: the views of both levels were built from
-  the hand-off of run ``top_closure_2`` and its partition, and no record
-  quotes them yet.
+* A check of the views against the chip: ``make views`` wrote every view of
+  both levels from the hand-off of run ``top_closure_4`` (quoted in its
+  record), and no chip-level flow has read them.
 * Chip-level timing and IR analysis with the block's views, which belong to
   the chip.

@@ -216,14 +216,33 @@ that the partition's ECO uses) is the next step; it was not run.
 Routed top of this run before the ECO (``make top-picture``, colours by unit,
 partitions grey).
 
+Own checks and views after the ECO
+----------------------------------
+
+``make own-checks TOP_SIGNOFF=build/signoff/grysbok_cal_c5
+CHECK_DIR=build/checks_c5 CHECK_JOBS=6``::
+
+    FAIL flat-timing: worst setup -0.218 ns (bist, slow); worst hold -0.064 ns (shift, fast)
+    PASS partition-shape: aspect 1.6000:1 (target 1.6 +- 0.01), utilization 53.49% (target 53.0 +- 1.0)
+    PASS channel-widths: 4 gaps between partitions, 0 plain, widest plain channel 0.0 um (limit 40 um)
+    PASS hold-buffers partition: hold buffers 3.44% of cell area (limit under 10% in the partition)
+    PASS hold-buffers top: hold buffers 1.93% of cell area (limit under 8% in the top)
+    FAIL shift-ir: partition 0.023% (limit 1%), top 0.715% (limit 0.6%), functional both levels
+         1.522% (limit 1.6%), shift both levels 0.738% (limit 1.6%)
+
+The flat-timing log again has only the twelve allowed STA-1010 lines. On the
+ECO's final netlists ``make scan-shift`` (107,504 bits of the 16 chains, no
+mismatch), ``make chains``, ``make netlist-xcheck NETLIST=final`` and ``make
+netlist-bist NETLIST=final`` (the 20 macros through the TAP, and the run with
+injected faults) pass. ``make views`` (391 s) wrote every view of both
+levels into ``build/views`` from this hand-off and the partition of
+:doc:`partition_eco2`: GDS, LEF abstract, netlist, SPEF and Liberty at slow,
+typical and fast (2,151 arcs at the top), and the four modes' SDC.
+
 Not run
 -------
 
-The views in ``build/views`` are still those of :doc:`top_closure_2` and the
-old partition: ``make views`` was not run on this build. The antenna repair
-of the top is not part of this build (``grysbok_cal:antenna``), and the kit's
-extra DRC rule sets were left out as before (``top_drc_extra``). On the ECO's
-database, ``make scan-shift`` (107,504 bits, no mismatch), ``make chains``,
-``make netlist-xcheck NETLIST=final`` and ``make netlist-bist NETLIST=final``
-pass; the own checks on the run after the ECO are quoted below if they ended
-before this record was written.
+The antenna repair of the top is not part of this build
+(``grysbok_cal:antenna``), and the kit's extra DRC rule sets were left out as
+before (``top_drc_extra``). No chip-level flow has read the views. No
+``make signoff`` from a clean checkout was run.

@@ -89,8 +89,8 @@ trunks between the four partitions.
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
 | Top setup and hold, all modes | closed | setup -0.218 ns at slow (8 weight-merge endpoints); hold -0.064 ns at fast in shift (one scan input); recovery and removal met (before the ECO: -0.331 ns, 17 endpoints; hold -0.036 ns, 145 endpoints) | `top_closure_4` (open) |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.454% (workload); shift VDD 0.328%, VSS 0.714% (before the ECO) | `top_closure_4` (open) |
-| Top hold buffers | under 8% of cell area | 0.58% before the ECO | own check `hold-buffers`, `top_closure_4` |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.454% (workload); shift VDD 0.329%, VSS 0.715% | `top_closure_4` (open) |
+| Top hold buffers | under 8% of cell area | 1.93% (0.58% before the ECO) | own check `hold-buffers`, `top_closure_4` |
 | Top size | 37,000 cells (limit) | 18,505 synthesized, 36,242 placed | `top_closure_4` |
 | Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 67 antenna nets | `top_closure_4` (open) |
 | Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.338 ns, clock slew 78.7 ps, 0 slew pins and 1 capacitance pin over (304 fF against 300; none before the ECO) | `top_closure_4` (electrical open) |
@@ -195,6 +195,5 @@ short:
   the antennas at the partitions' edges that `signoff` does not see.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
   figures above. `make views` built the views of both levels from the hand-off
-  of run `top_closure_2` and its partition (`build/views/`), not yet from
-  `top_closure_4`; `make chains` wrote the 16 chain descriptions from the
-  `top_closure_4` databases.
+  of run `top_closure_4` after its ECO and the signed-off partition
+  (`build/views/`), and `make chains` the 16 chain descriptions.
