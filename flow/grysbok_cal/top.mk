@@ -18,7 +18,7 @@ define top_stage
 	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-eco top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-eco top-eco2 top-eco3 top-final
 
 # one corner a session
 top-views: $(TOP_VIEW_FILES)
@@ -111,7 +111,7 @@ $(TOP_DIR)/7_antenna.odb: $(TOP_DIR)/stamps/antenna
 # Timing ECO on the routed top (runs/top_closure_4): the route extracted as sign-off extracts it, cells on
 # paths near a setup miss at slow sized up in place, hold repaired at fast in each mode on the extraction
 # (one corner and one mode a session), then the changed cells legalised and the whole top routed again from a
-# fresh global route (keeping the other nets' wires did not converge). top-final takes its database.
+# fresh global route (keeping the other nets' wires did not converge).
 top-eco: $(TOP_DIR)/7_eco.odb
 $(TOP_DIR)/stamps/eco: $(TOP_DIR)/7_route.odb FORCE
 	@$(STAMP) $@ $< flow/grysbok_cal/eco_extract.tcl flow/grysbok_cal/eco_setup.tcl flow/grysbok_cal/eco_hold.tcl \
@@ -125,11 +125,42 @@ $(TOP_DIR)/7_eco.odb: $(TOP_DIR)/stamps/eco
 	done
 	$(call top_stage,flow/grysbok_cal/eco_route.tcl,7_eco_route)
 
+# Second timing ECO round on the first round's route (runs/top_closure_5): the route extracted again, cells
+# on paths near a setup miss sized or buffered and drivers near a load limit sized at slow, hold repaired at
+# fast in each mode, then only the changed cells legalised and only their nets routed again, every other wire
+# kept; the spine's supply jumpers are drawn before that route (spine_jumpers.tcl).
+top-eco2: $(TOP_DIR)/7_eco2.odb
+$(TOP_DIR)/stamps/eco2: $(TOP_DIR)/7_eco.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/eco2_extract.tcl flow/grysbok_cal/eco2_setup.tcl flow/grysbok_cal/eco2_hold.tcl \
+	  flow/grysbok_cal/eco2_route.tcl flow/grysbok_cal/spine_jumpers.tcl flow/scripts/eco.tcl flow/grysbok_cal/regions.tcl \
+	  $(TOP_FLOW)
+$(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/stamps/eco2
+	$(call top_stage,flow/grysbok_cal/eco2_extract.tcl,7_eco2_extract)
+	$(call top_stage,flow/grysbok_cal/eco2_setup.tcl,7_eco2_setup)
+	for mode in func shift capture; do \
+	  ECO_MODE=$$mode RESULT_DIR=$(TOP_DIR) $(TOP_RUN) flow/grysbok_cal/eco2_hold.tcl 2>&1 \
+	    | tee $(TOP_DIR)/logs/7_eco2_hold_$$mode.log; \
+	done
+	$(call top_stage,flow/grysbok_cal/eco2_route.tcl,7_eco2_route)
+
+# Antenna ECO on the second round's route: the gate area at each pin over an antenna rule raised by sizing
+# its cell or by a buffer beside it, only those cells legalised and only their nets routed again, in up to
+# three rounds (eco3_antenna.tcl), at eight threads. top-final takes its database.
+ECO3_THREADS = 8
+top-eco3: $(TOP_DIR)/7_eco3.odb
+$(TOP_DIR)/stamps/eco3: $(TOP_DIR)/7_eco2.odb FORCE
+	@$(STAMP) $@ $< flow/grysbok_cal/eco3_antenna.tcl flow/scripts/eco.tcl \
+	  flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_eco3.odb: $(TOP_DIR)/stamps/eco3
+	@mkdir -p $(TOP_DIR)/logs
+	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads $(ECO3_THREADS) -exit flow/grysbok_cal/eco3_antenna.tcl 2>&1 \
+	  | tee $(TOP_DIR)/logs/7_eco3_antenna.log
+
 # hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
 TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
 top-final: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_eco.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_eco3.odb FORCE
 	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
 	  scripts/gds_merge.sh $(TOP_FLOW)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final
