@@ -165,15 +165,21 @@ from pin to cell each have a share, derived in :doc:`specification` (Power).
 The drop of the chip grid up to the taps is outside both shares and belongs to
 the chip's budget.
 
-The static drop is open. The partition is within its share in the functional
-workload (0.069%, run ``partition_eco2``) and in shift (0.023%, run
-``top_closure_4``). The top's ``VDD`` grid is within its share (0.599% and
-0.328%), but its ``VSS`` grid misses it at the spine's west end in both
-workloads (1.452% and 0.714%, run ``top_closure_4``), with the ``VSS`` taps
-now paired with the ``VDD`` taps. Along the spine the ``VSS`` drop rises from
-the centre trunk towards both ends while ``VDD`` stays flat; the cause is not
-found (``signoff/pending`` rows ``grysbok_cal:ir`` and ``shift_ir``). The
-sums of both levels are within 1.6% in both workloads (1.521% and 0.737%).
+The spine's TopMetal1 straps reach the partitions' supply pins only through
+the TopMetal2 columns, which are cut where they cross the other net's
+TopMetal2 straps. North of the spine, TopMetal1 jumpers join each column piece
+that runs on into a northern partition to the nearest spine strap of its net,
+with TopVia2 cuts (7 for ``VDD``, 7 for ``VSS``; ``flow/grysbok_cal/spine_jumpers.tcl``).
+Without them the spine's ``VSS`` was fed only along the spine from the centre
+trunk and dropped 1.454% at its west end (run ``top_closure_4``). The grid
+stage does not draw them yet: the top's second timing ECO round draws them on
+the routed top.
+
+Both levels are within their shares of the static drop in the functional
+workload: the partition 0.069% (run ``partition_eco2``), the top ``VDD``
+0.58% and ``VSS`` 0.59% (run ``top_closure_5``), close to the top's 0.6%.
+The shift workload and the sums of both levels are measured by the project's
+own check (``make own-checks``, results in ``README.md``).
 
 Clocks and constraints
 ----------------------
@@ -404,33 +410,31 @@ The partition is signed off: after a second ECO round its whole sign-off run
 ended ``SIGNOFF PASS`` (run ``partition_eco2``). An earlier whole run on the
 same files failed only ``rtl``, which passed alone and in the later run. The
 top was rebuilt on the views of that partition and routed clean (run
-``top_closure_4``); its whole sign-off run ended ``SIGNOFF FAIL`` with the
-kit's extra DRC rule sets left out, and with ``drc``, ``lvs``, ``clocks``,
-``electrical`` and ``levels`` passing. On the final netlists of both levels,
-before and after the ECO, the scan shift simulation through all 16 chains, the four-state
-check of the control outputs after reset and memory BIST through the TAP,
-with and without injected faults, have passed, and the project's own checks
-ran (flat timing and the shift drop fail with the sign-off misses; partition
-shape, channel widths and hold-buffer shares pass). The views in
-``build/views`` were written by ``make views`` from this build's hand-off
-after the ECO and the signed-off partition (391 s). The block testbench runs on the
-RTL are listed in ``tb/README.rst``.
-
-The top's hand-off now includes a timing ECO (run ``top_closure_4``), whose
-whole sign-off run ended ``SIGNOFF FAIL`` with 25 checks passed. Open in
-``signoff/pending`` are the top's setup on 8 weight-merge endpoints, hold on
-one scan input in shift, one capacitance pin, ``VSS`` drop, antennas and one
-gate-level test. The following was not run or did not end:
+``top_closure_4``), then given a timing ECO with a fresh route, a second
+timing ECO round that keeps the routes and draws the spine jumpers, and an
+antenna ECO that raises the gate area at the pins over a rule (run
+``top_closure_5``). Its whole sign-off run ended ``SIGNOFF FAIL`` with 28
+checks passed: ``antenna`` failed only on its stale pending row (removed;
+alone it then passed) and ``gatesim`` misses one test, ``test=test_clocks``,
+which reads the ring node's forwarded count while the chains shift. On the final netlists of both levels the scan
+shift simulation through all 16 chains, the four-state check of the control
+outputs after reset and memory BIST through the TAP, with and without
+injected faults, have passed, and the project's own checks ran (all pass: flat timing, partition shape,
+channel widths, hold-buffer shares, and the drop in shift with both levels'
+sums).
+The views in ``build/views`` were written by ``make views`` from this hand-off
+and the signed-off partition. The block testbench runs on the RTL are listed
+in ``tb/README.rst``. The following was not run or did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
-* The kit's stricter antenna deck on the top's GDS.
-* An antenna repair of the top that the hand-off can take. The ECO on the
-  routed database converged to 9 antenna nets, but its reroute broke the slew
-  and load limits on nets of the vector dealer, so the hand-off keeps the
-  clean route with its antenna nets (100 in run ``top_closure_4``,
-  ``grysbok_cal:antenna``).
+* A check of the antennas at the partitions' inputs by ``signoff``, which
+  cannot see them (no antenna data in the partitions' abstract). The kit's
+  antenna deck, changed so that a diode counts only where it joins the gate
+  below the layer, was run by hand on the top's GDS: 92 gates inside the
+  partitions pass a cumulative ratio of 200 from Metal3, the layer of the
+  partitions' pins, upward (worst 584.8). No diodes were added at the partitions' input pins in the top.
 * A check of the views against the chip: ``make views`` wrote every view of
-  both levels from the hand-off of run ``top_closure_4`` (quoted in its
+  both levels from the hand-off of run ``top_closure_5`` (quoted in its
   record), and no chip-level flow has read them.
 * Chip-level timing and IR analysis with the block's views, which belong to
   the chip.

@@ -231,6 +231,26 @@ cell area without the macros.
      - 34 (global route), 0 after detailed route
      - 0 (sign-off drc; extra sets not run)
      - 643,662
+   * - :doc:`top_closure_5` (second timing ECO round keeping the routes, spine jumpers; whole sign-off)
+     - grysbok_cal
+     - GDS
+     - 36,289
+     - +0.241
+     - 0
+     - +0.020
+     - n/a (incremental route), 0 after detailed route
+     - 75 TopVia2 (TV2.a, TV2.b) at the spine jumpers
+     - 644,551
+   * - :doc:`top_closure_5` after its antenna ECO
+     - grysbok_cal
+     - GDS
+     - 36,351
+     - +0.232
+     - 0
+     - +0.018
+     - n/a (incremental route), 0 after detailed route
+     - 0 (sign-off drc; extra sets not run)
+     - 646,238
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -209,7 +209,8 @@ not carry over in full:
 
 A second round on the routed ECO database that keeps the routes (in-place
 sizing and a hold buffer at the one scan input, with the incremental route
-that the partition's ECO uses) is the next step; it was not run.
+that the partition's ECO uses) is the next step; it was not run. It was run
+in :doc:`top_closure_5`.
 
 .. image:: images/grysbok_cal_closure4.png
 

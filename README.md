@@ -37,38 +37,35 @@ them. Its second whole `signoff run` gave **SIGNOFF PASS** for `cal_partition`
 second run; the cause of that difference is not known.
 
 The top was rebuilt from synthesis on the views of the signed-off partition
-(run `top_closure_4`, flow of commit `47b950e`) and routed clean in 19
-iterations. Its whole `signoff run` ended SIGNOFF FAIL with 22 checks passed;
-`drc`, `clocks`, `electrical` and `levels` failed only because their pending
-rows had nothing left to hold, so they pass and the rows are removed: no
-error on the kit's main DRC rule sets (the TopMetal2 spacing errors are gone),
-port skew 0.289 ns against 0.5, no slew or capacitance pin over its limit,
-and the partition's run passing. Open at the top:
+(run `top_closure_4`, flow of commit `47b950e`), routed clean, and given a
+timing ECO that routed it afresh. Run `top_closure_5` adds three stages on
+that route, each of which reroutes only the nets it touches and keeps every
+other wire:
 
-- setup -0.331 ns at slow on 17 endpoints of the weight merge, through
-  single-drive NAND3 gates with 0.9 to 1.4 ns of slew;
-- hold -0.036 ns at fast (145 endpoints) on the vector input ports into the
-  dealer's registers, whose clock comes after the top group's mean;
-- `VSS` drop 1.452% against 0.6% at the spine's west end (`VDD` 0.599%),
-  with the taps now paired; the drop rises from the centre trunk towards both
-  ends of the spine, and the cause is not found;
-- 100 antenna nets; one gate-level test (`test=test_clocks`).
+- a second timing ECO round (`make top-eco2`): 41 cells sized and 32 buffers
+  added on the last weight-merge paths, two drivers sized for load, 7 hold
+  buffers at fast;
+- spine jumpers, drawn in that round: TopMetal1 jumpers that join the
+  spine's supply straps to the column pieces running into the northern
+  partitions, which the spine's `VSS` lacked (its drop was 1.454%);
+- an antenna ECO (`make top-eco3`) that raises the gate area at each pin over
+  an antenna rule, by sizing its cell (7 cells) or by a buffer beside it (62),
+  in two rounds: 67 antenna nets to none.
 
-A timing ECO stage (`make top-eco`, now part of `make top-final`) sizes up
-120 cells on the failing paths and repairs hold at fast in each mode, both on
-the extraction of the route, then routes the whole top afresh (keeping the
-other nets' wires did not converge). The whole sign-off run on its hand-off
-ended SIGNOFF FAIL with 25 checks passed: setup -0.218 ns on 8 weight-merge
-endpoints, hold -0.064 ns on one scan input in shift (the 145 vector-input
-endpoints pass), one capacitance pin at 304 fF against 300 (new), `VSS` drop
-1.454%, 67 antenna nets and `test=test_clocks` open. Every miss stands in
-`signoff/pending` with its figure and cause.
+The whole `signoff run` on the antenna ECO's hand-off ended SIGNOFF FAIL
+with 28 checks passed: `antenna` failed only because its pending row had
+nothing left to hold (the row is removed, and `--only antenna` then passed),
+and `gatesim` stays open on one test. Setup (+0.232 ns), hold (+0.018 ns),
+electrical limits, clocks, static drop (VDD 0.58%, VSS 0.59%), DRC on the
+main rule sets and LVS pass. The one miss at the top is the gate-level
+`test=test_clocks`, which reads the ring node's forwarded count while the
+chains shift; it stands in `signoff/pending` with its cause.
 
-![routed top](runs/images/grysbok_cal_closure4.png)
+![routed top](runs/images/grysbok_cal_closure5.png)
 
-Routed top (run `top_closure_4`, before its ECO; colours by unit, partitions
-grey): the vector dealer, beam pipeline and weight merge in the spine and the
-trunks between the four partitions.
+Routed top (run `top_closure_5`, after its antenna ECO; colours by unit,
+partitions grey): the vector dealer, beam pipeline and weight merge in the
+spine and the trunks between the four partitions.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -85,21 +82,21 @@ trunks between the four partitions.
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
 | Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 29 checks (a first run on the same files failed `rtl` only) | `partition_eco2` |
-| Scan chains | 16 chains balanced within 1% | 16 chains of 1,116 or 1,117 flops (top 327 or 328, partition 789) | `partition_route`, `top_route` |
+| Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `top_closure_5` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
-| Top setup and hold, all modes | closed | setup -0.218 ns at slow (8 weight-merge endpoints); hold -0.064 ns at fast in shift (one scan input); recovery and removal met (before the ECO: -0.331 ns, 17 endpoints; hold -0.036 ns, 145 endpoints) | `top_closure_4` (open) |
+| Top setup and hold, all modes | closed | setup +0.232 ns at slow (`merge_data[20]`), hold +0.018 ns at fast, in every mode; recovery and removal met (-0.218 and -0.064 ns after the first ECO of `top_closure_4`) | `top_closure_5` |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.599%, VSS 1.454% (workload); shift VDD 0.329%, VSS 0.715% | `top_closure_4` (open) |
-| Top hold buffers | under 8% of cell area | 1.93% (0.58% before the ECO) | own check `hold-buffers`, `top_closure_4` |
-| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,242 placed | `top_closure_4` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 67 antenna nets | `top_closure_4` (open) |
-| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.338 ns, clock slew 78.7 ps, 0 slew pins and 1 capacitance pin over (304 fF against 300; none before the ECO) | `top_closure_4` (electrical open) |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 0.59% (workload; VSS 1.454% before the spine jumpers); shift VDD 0.323%, VSS 0.344% | `top_closure_5` |
+| Top hold buffers | under 8% of cell area | 1.97% | own check `hold-buffers`, `top_closure_5` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,351 placed | `top_closure_5` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets (67 before the antenna ECO) | `top_closure_5` |
+| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.338 ns, clock slew 78.7 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF) | `top_closure_5` |
 | Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_4`, `partition_closure` |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_4` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_5`, `partition_closure` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_5` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_4` after its timing ECO (flow of this commit) except where a row says before the ECO or names another run.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_5` after its antenna ECO (flow of this commit) except where a row names another run.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -129,7 +126,7 @@ off.
 
     make ci                 # the test command: what CI runs on every landing
     make part-final         # partition: synthesis to GDS, ECO included (build/cal_partition/6_final.*)
-    make top-final          # top on the partition's views, synthesis to GDS, timing ECO included (build/grysbok_cal/6_final.*)
+    make top-final          # top on the partition's views, synthesis to GDS, timing and antenna ECOs included (build/grysbok_cal/6_final.*)
     make signoff            # both levels from the sources to GDS, both sign-off runs and the own checks
     make views              # hand-off views of both levels into build/views/ (GDS, LEF, Liberty, Verilog, SPEF, SDC)
     make chains             # the 16 chain descriptions from the final netlists into build/chains/
@@ -161,39 +158,36 @@ short:
 - Partition (`runs/partition_eco2.rst`): signed off. The first of its two
   whole runs failed `rtl` on the same files on which the second passed; the
   cause is not known.
-- Top (`runs/top_closure_4.rst`): after the timing ECO, setup -0.218 ns on
-  8 weight-merge endpoints, hold -0.064 ns on `scan_in[1]` into the ring
-  node in shift, and one capacitance pin over (304 fF against 300). The ECO
-  sized and repaired on the first route's extraction and then routed afresh,
-  so its figures did not carry over in full; a second round that keeps the
-  routes was not run. Keeping the other nets' wires in the ECO's route did not
-  converge (11,758 violations after five iterations, 6,989 of them TopMetal1
-  shorts).
-- Top `VSS` drop: 1.452% in the workload and 0.714% in shift against 0.6%,
-  at the spine's west end, with the taps paired; `VDD` is within its share.
-  The drop rises from the centre trunk to both ends of the spine; the cause is
-  not found.
+- Top (`runs/top_closure_5.rst`): after the second timing ECO round, the spine
+  jumpers and the antenna ECO, the top's whole sign-off run passes every
+  check but `gatesim`, which misses `test=test_clocks` (below).
 - Top gate-level bench: `test=test_clocks` fails on the final netlist, because
   it reads the ring node's forwarded count while the chains shift, and the
   ring node's output flops are in chain 0.
-- The top's antenna nets: 67 after the ECO's route (100 after the first route of
-  `top_closure_4`, 96 on `top_closure_2`).
-  The antenna ECO on the routed database of `top_closure_2` (305 diodes on 300
-  nets) left 9 antenna nets and no routing violation, but its reroute sent
-  nets of the vector dealer round the crowded trunk (67 slew and 64
-  capacitance pins over), so it is not in the flow. On `csr_rdata[100]` of
-  that build, read in full, the required ratio rises (to 40,308) only at
-  Metal5, so its diode joins the gate only through Metal5 and does not
-  protect it on the lower layers; the other nets were not read net by net.
+- The spine jumpers are drawn by the second timing ECO round on the routed
+  top, not by the power grid stage, which would rebuild the top; two `VSS`
+  and three `VDD` column pieces lie over a strap of the other net and get
+  none. The top's drop (0.58% and 0.59%) is close to its 0.6% share.
+- Keeping the other nets' wires in the first ECO's route did not converge
+  (11,758 violations after five iterations); the later ECO stages keep them
+  by routing from the saved guides, which needs a new net to take the guides
+  of the net at its driver's input.
 - The four-state RTL run of `netlist-xcheck` uses a patched copy of five
   statements that Icarus 13 does not parse (`tests/netlist/icarus_rtl.patch`);
   the netlist runs need no patch.
 - Mutant survivors are listed in `tb/README.rst`.
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
   false`, as at a release over 10,000 cells), see row `top_drc_extra`.
-- Not run: the kit's stricter antenna deck on the top's GDS, which would show
-  the antennas at the partitions' edges that `signoff` does not see.
+- Found by a probe, open: the kit's antenna deck, changed so that a diode
+  counts only where it joins the gate below the layer, was run by hand on the
+  hand-off's GDS (45 min). It reports 92 gates inside the four partitions
+  whose cumulative ratio passes 200 from Metal3, the layer of the partitions'
+  pins, upward (86 over 220, worst 584.8), on nets that enter a partition
+  from the top. `signoff` does not
+  check the partitions' inputs, whose abstract has no antenna data, and the
+  partitions' input diodes do not count there. Diodes beside the partitions'
+  input pins in the top are the expected fix; they were not added.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
   figures above. `make views` built the views of both levels from the hand-off
-  of run `top_closure_4` after its ECO and the signed-off partition
-  (`build/views/`), and `make chains` the 16 chain descriptions.
+  of run `top_closure_5` and the signed-off partition (`build/views/`), and
+  `make chains` the 16 chain descriptions.
