@@ -430,7 +430,8 @@ in ``tb/README.rst``. The following was not run or did not end:
 * A check of the antennas at the partitions' inputs by ``signoff``, which
   cannot see them (no antenna data in the partitions' abstract). The kit's
   antenna deck, changed so that a diode counts only where it joins the gate
-  below the layer, was run by hand on the top's GDS: 92 gates inside the
+  below the layer (``make strict-antenna``), was run on the top's GDS: 92
+  gates inside the
   partitions pass a cumulative ratio of 200 from Metal3, the layer of the
   partitions' pins, upward (worst 584.8). No diodes were added at the partitions' input pins in the top.
 * A check of the views against the chip: ``make views`` wrote every view of

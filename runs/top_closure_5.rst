@@ -282,9 +282,12 @@ Probe: antennas at the partitions' inputs
 ``signoff`` does not check the partitions' inputs (no ``ANTENNAGATEAREA`` in
 their abstract). The kit's antenna deck was copied with two changes, so that
 a diode counts only at a layer through which it already joins the gate (the
-kit's deck counts a diode joined at any layer), and run by hand with
-``klayout -b`` on ``build/grysbok_cal/6_final.gds`` of this run (45 min, one
-thread). It is not part of the flow. It flags 92 gates, all inside the
+kit's deck counts a diode joined at any layer), and run with ``klayout -b``
+on ``build/grysbok_cal/6_final.gds`` of this run (45 min, one thread), first
+by hand and then as ``make strict-antenna CHECK_DIR=build/checks_c7``
+(``scripts/strict_antenna.py``, which writes the changed deck into the check
+folder and fails if the kit's deck no longer takes the changes). It is a
+probe, not one of the own checks. It flags 92 gates, all inside the
 partitions (18 to 30 in each), on the cumulative rules from Metal3, the
 layer of the partitions' pins, upward::
 

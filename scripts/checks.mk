@@ -61,6 +61,16 @@ shift-ir:
 	python3 scripts/shift_ir.py --part $(PART_SIGNOFF) --top $(TOP_SIGNOFF) --activity $(SHIFT_ACTIVITY) \
 	  --scope $(SHIFT_SCOPE) --out $(CHECK_DIR)/shift_ir --jobs $(CHECK_JOBS) 2>&1 | tee $(CHECK_DIR)/shift_ir.log
 
+# A probe, not one of the own checks: the kit's antenna deck on the top's layout with a diode counted only at
+# the layers through which it already joins the gate (about 45 minutes on one thread). signoff cannot see
+# the partitions' inputs, whose abstract has no antenna data.
+STRICT_ANTENNA_GDS ?= $(TOP_DIR)/6_final.gds
+.PHONY: strict-antenna
+strict-antenna:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/strict_antenna.py --gds $(STRICT_ANTENNA_GDS) --top grysbok_cal --out $(CHECK_DIR)/strict_antenna \
+	  2>&1 | tee $(CHECK_DIR)/strict_antenna.log
+
 # Each check must fail on its bad input, and for the reason given. The flat timing and shift cases use the
 # synthesized netlists and the placed partition, so they run once those exist.
 BAD_DIR = $(CHECK_DIR)/bad
@@ -85,4 +95,6 @@ own-checks-bad:
 	  --out $(BAD_DIR)/shift_ir,shift_ir,of pins); \
 	$(call expect_fail,python3 scripts/shift_ir.py --workloads functional --part tests/cases/checks/ir_sum_over/cal_partition \
 	  --top tests/cases/checks/ir_sum_over/grysbok_cal --out $(BAD_DIR)/shift_ir_sum,shift_ir_sum,functional VDD.*OVER); \
+	$(call expect_fail,python3 scripts/strict_antenna.py --gds none --top grysbok_cal --out $(BAD_DIR)/strict_antenna \
+	  --report tests/cases/checks/strict_antenna_one_gate.lyrdb,strict_antenna,FAIL strict-antenna: 1 gates); \
 	exit $$status

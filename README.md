@@ -135,6 +135,7 @@ off.
     make netlist-xcheck NETLIST=final   # four-state check of the control outputs after reset (Icarus)
     make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and a run with two injected faults
     make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop and both levels' sum
+    make strict-antenna     # probe: the kit's antenna deck on the top's GDS, a diode counted only below the layer (45 min)
     bash tests/run_units.sh # model tests and unit benches
 
 `make ci` runs `signoff lock`, the unit benches, `signoff run --only
@@ -179,8 +180,8 @@ short:
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
   false`, as at a release over 10,000 cells), see row `top_drc_extra`.
 - Found by a probe, open: the kit's antenna deck, changed so that a diode
-  counts only where it joins the gate below the layer, was run by hand on the
-  hand-off's GDS (45 min). It reports 92 gates inside the four partitions
+  counts only where it joins the gate below the layer (`make strict-antenna`),
+  was run on the hand-off's GDS (45 min). It reports 92 gates inside the four partitions
   whose cumulative ratio passes 200 from Metal3, the layer of the partitions'
   pins, upward (86 over 220, worst 584.8), on nets that enter a partition
   from the top. `signoff` does not
