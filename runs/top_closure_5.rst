@@ -286,8 +286,12 @@ kit's deck counts a diode joined at any layer), and run with ``klayout -b``
 on ``build/grysbok_cal/6_final.gds`` of this run (45 min, one thread), first
 by hand and then as ``make strict-antenna CHECK_DIR=build/checks_c7``
 (``scripts/strict_antenna.py``, which writes the changed deck into the check
-folder and fails if the kit's deck no longer takes the changes). It is a
-probe, not one of the own checks. It flags 92 gates, all inside the
+folder and fails if the kit's deck no longer takes the changes). The
+target's first run stopped with "cannot run": klayout took the relative
+report path from the layout's folder, logged the error and still ended with
+0. The script now passes absolute paths and also fails on an error line in
+klayout's log. Its second run (39 min) gave the figures below, the same as the run by hand;
+the check of the log's error lines was added after it had started. It is a probe, not one of the own checks. It flags 92 gates, all inside the
 partitions (18 to 30 in each), on the cumulative rules from Metal3, the
 layer of the partitions' pins, upward::
 

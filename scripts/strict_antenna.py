@@ -64,7 +64,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", help="read this report instead of running the deck")
     args = parser.parse_args()
-    out = pathlib.Path(args.out)
+    # klayout takes a relative report path from the layout's folder
+    out = pathlib.Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
 
     report = pathlib.Path(args.report) if args.report else out / "antenna.lyrdb"
@@ -75,11 +76,14 @@ def main():
         deck = out / "strict_antenna.drc"
         build_deck(kit_deck, deck)
         report.unlink(missing_ok=True)
-        run = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={args.gds}", "-rd",
+        run = subprocess.run(["klayout", "-b", "-r", str(deck), "-rd", f"input={pathlib.Path(args.gds).resolve()}", "-rd",
                               f"topcell={args.top}", "-rd", f"report={report}"],
                              stdout=open(out / "klayout.log", "w"), stderr=subprocess.STDOUT)
-        if run.returncode != 0 or not report.is_file():
-            raise SystemExit(f"strict-antenna: cannot run: klayout ended with {run.returncode}, see {out}/klayout.log")
+        # klayout can report an error and still end with 0
+        errors = [line for line in (out / "klayout.log").read_text().splitlines() if line.startswith("ERROR")]
+        if run.returncode != 0 or errors or not report.is_file():
+            raise SystemExit(f"strict-antenna: cannot run: klayout ended with {run.returncode} and {len(errors)} "
+                             f"error lines, see {out}/klayout.log")
 
     rules = read_report(report)
     gates = set()
