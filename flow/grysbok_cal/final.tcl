@@ -1,6 +1,6 @@
 source flow/grysbok_cal/top.tcl
 set result_dir $::env(RESULT_DIR)
-open_top_stage $result_dir/7_eco3.odb 1
+open_top_stage $result_dir/7_eco4.odb 1
 global_connect
 
 # hand-off database, layout and netlist

@@ -18,7 +18,7 @@ define top_stage
 	RESULT_DIR=$(TOP_DIR) $(TOP_RUN) $(1) 2>&1 | tee $(TOP_DIR)/logs/$(2).log
 endef
 
-.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-eco top-eco2 top-eco3 top-final
+.PHONY: top-views top-synth top-floorplan top-pdn top-place top-cts top-groute top-route top-antenna top-eco top-eco2 top-eco3 top-eco4 top-final
 
 # one corner a session
 top-views: $(TOP_VIEW_FILES)
@@ -145,7 +145,7 @@ $(TOP_DIR)/7_eco2.odb: $(TOP_DIR)/stamps/eco2
 
 # Antenna ECO on the second round's route: the gate area at each pin over an antenna rule raised by sizing
 # its cell or by a buffer beside it, only those cells legalised and only their nets routed again, in up to
-# three rounds (eco3_antenna.tcl), at eight threads. top-final takes its database.
+# three rounds (eco3_antenna.tcl), at eight threads.
 ECO3_THREADS = 8
 top-eco3: $(TOP_DIR)/7_eco3.odb
 $(TOP_DIR)/stamps/eco3: $(TOP_DIR)/7_eco2.odb FORCE
@@ -156,11 +156,29 @@ $(TOP_DIR)/7_eco3.odb: $(TOP_DIR)/stamps/eco3
 	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads $(ECO3_THREADS) -exit flow/grysbok_cal/eco3_antenna.tcl 2>&1 \
 	  | tee $(TOP_DIR)/logs/7_eco3_antenna.log
 
+# Antenna ECO at the partitions' inputs on the first antenna ECO's route (eco4_partition_antenna.tcl): the
+# partition's input pins get, in the session, half the gate area that they reach inside the routed partition
+# (partition_pin_antenna.py writes it), each pin then over a rule gets a buffer beside it, only those cells
+# are legalised and only their nets routed again, in up to three rounds, at eight threads. top-final takes
+# its database.
+ECO4_THREADS = 8
+top-eco4: $(TOP_DIR)/7_eco4.odb
+$(TOP_DIR)/stamps/eco4: $(TOP_DIR)/7_eco3.odb FORCE
+	@$(STAMP) $@ $< $(PART_DIR)/6_final.odb flow/grysbok_cal/eco4_partition_antenna.tcl \
+	  flow/grysbok_cal/partition_pin_antenna.py flow/scripts/eco.tcl flow/grysbok_cal/regions.tcl $(TOP_FLOW)
+$(TOP_DIR)/7_eco4.odb: $(TOP_DIR)/stamps/eco4
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	openroad -no_init -exit -python flow/grysbok_cal/partition_pin_antenna.py $(PART_DIR)/6_final.odb \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(TOP_DIR)/reports/7_eco4_partition_pins.tsv \
+	  2>&1 | tee $(TOP_DIR)/logs/7_eco4_pins.log
+	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads $(ECO4_THREADS) -exit flow/grysbok_cal/eco4_partition_antenna.tcl \
+	  2>&1 | tee $(TOP_DIR)/logs/7_eco4_antenna.log
+
 # hand-off: database, DEF, netlist, SPEF and the layout, merged with the routed partition's
 TOP_LEFS = $(PART_LEFS) $(TOP_DIR)/views/cal_partition.lef
 TOP_GDS = $(PART_GDS) $(PART_DIR)/6_final.gds
 top-final: $(TOP_DIR)/6_final.gds
-$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_eco3.odb FORCE
+$(TOP_DIR)/stamps/final: $(TOP_DIR)/7_eco4.odb FORCE
 	@$(STAMP) $@ $< $(PART_DIR)/6_final.gds flow/grysbok_cal/final.tcl flow/grysbok_cal/report.tcl \
 	  scripts/gds_merge.sh $(TOP_FLOW)
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/final
