@@ -769,9 +769,10 @@
     check_accumulators(1, "", 3, 8, 0, "r1 integration 1");
   endtask
 
-  // In test mode the ring node runs on the top's shift clock. Flits of another node carry a cycle count, so
-  // the forwarded stream shows how often that clock pulsed: every cycle in capture, one in five while
-  // shifting, and each burst must start at the same phase of the five-cycle round.
+  // In test mode the ring node runs on the top's shift clock. In capture all five gates pass every clk_core
+  // edge, so flits of another node carrying a cycle count come out of the ring node with the count stepping
+  // by one. In shift the top's flops take one edge in five, at one phase of the five-cycle round, and each
+  // burst must start at the same phase, a capture between bursts included.
   task automatic forward_steps(int cycles, output int first_change, output int steps[$]);
     logic [15:0] last;
     int changes;
@@ -798,11 +799,61 @@
     end
   endtask
 
+  // The ring node's output flops are scan flops (every flop but the phase counter is), so in a netlist with
+  // chains they show chain data while scan_en is high, not forwarded flits. A shift burst is therefore judged
+  // by when ring_out_data changes, not by what it holds: in the RTL, which has no chains, by the flits that
+  // keep arriving; in a netlist, by the data that the last capture left in the chain shifting past, while
+  // scan_in stays 0 (data shifted into a partition would reach its outputs, which the top's RTL reads in the
+  // partition's own gate-level runs). Either way ring_out_data can change only on a pulse of the top's
+  // shift clock. The cycles of the burst in which it changed are returned.
+  task automatic shift_changes(int cycles, output int changed[$]);
+    logic [15:0] last;
+    changed.delete();
+    @(negedge clk_core);
+    last = ring_out_data;
+    for (int cycle = 1; cycle <= cycles; cycle++) begin
+      u_ring.ring_in_valid = 1;
+      u_ring.ring_in_data = {2'b10, 6'h3F, 8'(cycle)};
+      @(posedge clk_core);
+      #1;
+      if (ring_out_data !== last) begin
+        changed.push_back(cycle);
+        last = ring_out_data;
+      end
+      @(negedge clk_core);
+    end
+  endtask
+
+  // The first change in the first round, every change at one phase of the five-cycle round, and somewhere
+  // in the burst four changes in consecutive rounds (the top's clock pulses once in every round, not less
+  // often; the flits that the delay line held from the capture can leave a round without a change at the
+  // start of a burst); the phase is returned.
+  function automatic int shift_phase(int changed[$], string burst);
+    int phase;
+    int run;
+    int longest;
+    check(changed.size() >= 4, $sformatf("%s: ring_out_data changed %0d times", burst, changed.size()));
+    check(changed.size() > 0 && changed[0] <= 5, $sformatf("%s: first change in cycle %0d, not in the first round",
+                                                         burst, changed.size() > 0 ? changed[0] : -1));
+    phase = changed.size() > 0 ? changed[0] % 5 : -1;
+    run = 0;
+    longest = 0;
+    foreach (changed[i]) begin
+      check(changed[i] % 5 == phase, $sformatf("%s: ring_out_data changed in cycle %0d, off the phase of cycle %0d",
+                                               burst, changed[i], changed[0]));
+      run = i > 0 && changed[i] - changed[i - 1] == 5 ? run + 1 : 0;
+      longest = run > longest ? run : longest;
+    end
+    check(longest >= 3, $sformatf("%s: at most %0d changes in consecutive rounds, not 4", burst, longest + 1));
+    return phase;
+  endfunction
+
   task automatic test_test_clocks();
     int first_capture;
-    int first_burst;
-    int second_burst;
     int steps[$];
+    int changed[$];
+    int first_phase;
+    int second_phase;
     bring_up();
     enable_checks(0);
     u_ring.held_by_test = 1;
@@ -818,21 +869,17 @@
 
     @(posedge clk_core);
     scan_en = 1;
-    forward_steps(60, first_burst, steps);
-    check(first_burst >= 1 && first_burst <= 5, $sformatf("shift: first top pulse in cycle %0d of the burst", first_burst));
-    check(steps.size() >= 5, $sformatf("shift: %0d top pulses in 60 cycles", steps.size()));
-    foreach (steps[i])
-      check(steps[i] == 5, $sformatf("shift: forwarded count steps by %0d, not once in five cycles", steps[i]));
+    shift_changes(60, changed);
+    first_phase = shift_phase(changed, "shift");
 
     // two capture pulses between bursts must not move the phase
     scan_en = 0;
     core_cycles(2);
     scan_en = 1;
-    forward_steps(60, second_burst, steps);
-    check(second_burst == first_burst, $sformatf("shift: second burst pulses top in cycle %0d, first in %0d",
-                                                 second_burst, first_burst));
-    foreach (steps[i])
-      check(steps[i] == 5, $sformatf("shift: forwarded count steps by %0d after a capture", steps[i]));
+    shift_changes(60, changed);
+    second_phase = shift_phase(changed, "shift after a capture");
+    check(second_phase == first_phase, $sformatf("shift: the second burst changes at phase %0d of the round, the first at %0d",
+                                                 second_phase, first_phase));
 
     scan_en = 0;
     test_mode = 0;
