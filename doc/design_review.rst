@@ -174,8 +174,10 @@ Limits, errors and mode changes
      - The counter is held at p0 while ``scan_en`` is low, and each burst is a
        whole number of rounds.
      - scan shift simulation with a capture between two bursts, seen to fail
-       with the counter started at p2; at RTL, ``test=test_clocks`` (the top
-       shift clock's phase after two capture pulses) (run ``netlist_sims``)
+       with the counter started at p2 (run ``netlist_sims``); on the RTL and
+       both netlists, ``test=test_clocks`` (the top shift clock's phase after
+       two capture pulses), seen to fail with the counter running in capture
+       (run ``top_closure_6``)
      - passed
    * - L2
      - Internal resets came from scan flops. In shift, a 0 in the second flop

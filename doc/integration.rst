@@ -397,43 +397,53 @@ The following views are estimates:
   scales them, rather than extracted with rule sets of their own.
 
 The LEF views carry no antenna data, so the partitions have a diode at each
-input buffer (run ``partition_route``).
+input buffer (run ``partition_route``). Where the partition's route joins
+that diode above the pin's layer, it does not protect the gate behind the pin
+from the top's wire, so the top puts a buffer beside each partition input
+pin whose wire would break the rule (run ``top_closure_6``; 267 pins).
 
 What was run
 ------------
 
-The block is not signed off. Every open item stands in ``signoff/pending``
+Both levels have a whole sign-off run that ends ``SIGNOFF PASS`` (run
+``top_closure_6``), on a build made stage by stage; no ``make signoff`` from
+a clean checkout has given them, and release 1.0 is not made. Every open item
+stands in ``signoff/pending``
 with its figure, and the state of the design is kept in ``README.md`` and in
 the run table of ``runs/index.rst``.
 
 The partition is signed off: after a second ECO round its whole sign-off run
 ended ``SIGNOFF PASS`` (run ``partition_eco2``). An earlier whole run on the
-same files failed only ``rtl``, which passed alone and in the later run. The
+same files failed only ``rtl``, which passed alone and in the later run, and
+a whole run in run ``top_closure_6`` failed ``rtl`` in the same way. The
 top was rebuilt on the views of that partition and routed clean (run
 ``top_closure_4``), then given a timing ECO with a fresh route, a second
-timing ECO round that keeps the routes and draws the spine jumpers, and an
+timing ECO round that keeps the routes and draws the spine jumpers, an
 antenna ECO that raises the gate area at the pins over a rule (run
-``top_closure_5``). Its whole sign-off run ended ``SIGNOFF FAIL`` with 28
-checks passed: ``antenna`` failed only on its stale pending row (removed;
-alone it then passed) and ``gatesim`` misses one test, ``test=test_clocks``,
-which reads the ring node's forwarded count while the chains shift. On the final netlists of both levels the scan
-shift simulation through all 16 chains, the four-state check of the control
-outputs after reset and memory BIST through the TAP, with and without
-injected faults, have passed, and the project's own checks ran (all pass: flat timing, partition shape,
-channel widths, hold-buffer shares, and the drop in shift with both levels'
-sums).
-The views in ``build/views`` were written by ``make views`` from this hand-off
-and the signed-off partition. The block testbench runs on the RTL are listed
-in ``tb/README.rst``. The following was not run or did not end:
+``top_closure_5``), and an antenna ECO at the partitions' inputs that puts a
+buffer beside each partition input pin over the rule when the pin is given
+half the gate area that it reaches inside the partition (run
+``top_closure_6``). With the changed ``test=test_clocks`` (described in
+``tb/README.rst``) the partition's whole sign-off run ended ``SIGNOFF PASS``
+again, and the top's whole sign-off run ended ``SIGNOFF PASS`` with 30 checks
+passed. On the final netlists of both levels
+the scan shift simulation through all 16 chains, the four-state check of the
+control outputs after reset and memory BIST through the TAP, with and without
+injected faults, have passed, and the project's own checks ran (all pass:
+flat timing, partition shape, channel widths, hold-buffer shares, and the
+drop in shift with both levels' sums). The views in ``build/views`` were
+written by ``make views`` from this hand-off and the signed-off partition.
+The block testbench runs on the RTL are listed in ``tb/README.rst``. The
+following was not run or did not end:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * A check of the antennas at the partitions' inputs by ``signoff``, which
   cannot see them (no antenna data in the partitions' abstract). The kit's
   antenna deck, changed so that a diode counts only where it joins the gate
-  below the layer (``make strict-antenna``), was run on the top's GDS: 92
-  gates inside the
-  partitions pass a cumulative ratio of 200 from Metal3, the layer of the
-  partitions' pins, upward (worst 584.8). No diodes were added at the partitions' input pins in the top.
+  below the layer (``make strict-antenna``), was run on the top's GDS: before
+  the partition-input antenna ECO it found 92 gates inside the partitions
+  over a cumulative ratio of 200 (worst 584.8), after it 12, all on nets
+  inside ``u_part2`` (worst 282.3), whose cause is not known.
 * A check of the views against the chip: ``make views`` wrote every view of
   both levels from the hand-off of run ``top_closure_5`` (quoted in its
   record), and no chip-level flow has read them.

@@ -251,6 +251,16 @@ cell area without the macros.
      - n/a (incremental route), 0 after detailed route
      - 0 (sign-off drc; extra sets not run)
      - 646,238
+   * - :doc:`top_closure_6` (antenna ECO at the partitions' inputs; whole sign-off, own checks)
+     - grysbok_cal
+     - GDS
+     - 36,618
+     - +0.227
+     - 0
+     - +0.018
+     - n/a (incremental route), 0 after detailed route
+     - 0 (sign-off drc; extra sets not run)
+     - 649,969
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -27,6 +27,8 @@ name = "cal_partition"
 lef = "build/grysbok_cal/views/cal_partition.lef"
 gds = "build/cal_partition/6_final.gds"
 lib = { slow = "build/grysbok_cal/views/cal_partition_slow.lib", typical = "build/grysbok_cal/views/cal_partition_typ.lib", fast = "build/grysbok_cal/views/cal_partition_fast.lib" }
+# the partition's whole sign-off run that make signoff writes, which the check levels reads
+report = "build/signoff/cal_partition/report.json"
 
 # Outside shift the five gates pass every clk_core edge, so their clocks keep its period.
 [[timing.clock]]

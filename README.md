@@ -20,7 +20,9 @@ east edge.
 
 ## Status
 
-The block is not signed off; its partition is. The RTL was frozen at commit `416a38d`; two
+Both levels have a whole sign-off run that ends SIGNOFF PASS (run
+`top_closure_6`), on a build made stage by stage; no `make signoff` from a
+clean checkout has given them, and release 1.0 is not made. The RTL was frozen at commit `416a38d`; two
 changes have been made since, each named in its commit with its reason: the
 partitions' clock gates are held open in reset (the gate-level bench from
 random starts), and the scan links into the partitions pass AND gates with
@@ -38,9 +40,9 @@ second run; the cause of that difference is not known.
 
 The top was rebuilt from synthesis on the views of the signed-off partition
 (run `top_closure_4`, flow of commit `47b950e`), routed clean, and given a
-timing ECO that routed it afresh. Run `top_closure_5` adds three stages on
-that route, each of which reroutes only the nets it touches and keeps every
-other wire:
+timing ECO that routed it afresh. Runs `top_closure_5` and `top_closure_6` add
+four stages on that route, each of which reroutes only the nets it touches
+and keeps every other wire:
 
 - a second timing ECO round (`make top-eco2`): 41 cells sized and 32 buffers
   added on the last weight-merge paths, two drivers sized for load, 7 hold
@@ -50,20 +52,34 @@ other wire:
   partitions, which the spine's `VSS` lacked (its drop was 1.454%);
 - an antenna ECO (`make top-eco3`) that raises the gate area at each pin over
   an antenna rule, by sizing its cell (7 cells) or by a buffer beside it (62),
-  in two rounds: 67 antenna nets to none.
+  in two rounds: 67 antenna nets to none;
+- an antenna ECO at the partitions' inputs (`make top-eco4`, run
+  `top_closure_6`): each partition input pin is given, in the session, half
+  the gate area that it reaches inside the routed partition, and each pin then
+  over the rule gets a buffer beside it (267, at most 27.6 um from their
+  pins), with 21 of them sized in a second round. The antenna probe with the
+  kit's deck (`make strict-antenna`) went from 92 gates over the rule inside
+  the partitions to 12.
 
-The whole `signoff run` on the antenna ECO's hand-off ended SIGNOFF FAIL
-with 28 checks passed: `antenna` failed only because its pending row had
-nothing left to hold (the row is removed, and `--only antenna` then passed),
-and `gatesim` stays open on one test. Setup (+0.232 ns), hold (+0.018 ns),
-electrical limits, clocks, static drop (VDD 0.58%, VSS 0.59%), DRC on the
-main rule sets and LVS pass. The one miss at the top is the gate-level
-`test=test_clocks`, which reads the ring node's forwarded count while the
-chains shift; it stands in `signoff/pending` with its cause.
+The gate-level `test=test_clocks` read the count that the ring node forwards
+while the chains shift, which a netlist with chains cannot give: the ring
+node's output flops are scan flops. Its shift part now judges when
+`ring_out_data` changes (one phase of the five-cycle round, the same after a
+capture, four changes in consecutive rounds), and it passes on the RTL and
+both netlists of both levels; it fails on an RTL whose phase counter runs in
+capture.
 
-![routed top](runs/images/grysbok_cal_closure5.png)
+With the changed bench the partition's whole `signoff run` gave **SIGNOFF
+PASS** again (30 checks), and the top's whole `signoff run` on that hand-off
+(run `top_closure_6`) gave **SIGNOFF PASS** for `grysbok_cal` (30 checks):
+setup +0.227 ns, hold +0.018 ns, drop VDD 0.58% and VSS 0.59%, DRC on the
+main rule sets and LVS pass. These runs were made on the build of the
+sessions that made the changes, stage by stage; no `make signoff` from a
+clean checkout has repeated them, so there is no release yet.
 
-Routed top (run `top_closure_5`, after its antenna ECO; colours by unit,
+![routed top](runs/images/grysbok_cal_closure6.png)
+
+Routed top (run `top_closure_6`, after its antenna ECOs; colours by unit,
 partitions grey): the vector dealer, beam pipeline and weight merge in the
 spine and the trunks between the four partitions.
 
@@ -81,22 +97,22 @@ spine and the trunks between the four partitions.
 | Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `partition_eco2` |
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
-| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 29 checks (a first run on the same files failed `rtl` only) | `partition_eco2` |
-| Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `top_closure_5` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the changed bench (`partition_eco2`: 29 checks; of five whole runs on this layout, two failed `rtl` alone, one `gatesim` on an earlier form of the changed test) | `top_closure_6` |
+| Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `top_closure_6` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
-| Top setup and hold, all modes | closed | setup +0.232 ns at slow (`merge_data[20]`), hold +0.018 ns at fast, in every mode; recovery and removal met (-0.218 and -0.064 ns after the first ECO of `top_closure_4`) | `top_closure_5` |
+| Top setup and hold, all modes | closed | setup +0.227 ns at slow (`merge_data[20]`), hold +0.018 ns at fast (`north_data[347]`), in every mode; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `top_closure_6` |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 0.59% (workload; VSS 1.454% before the spine jumpers); shift VDD 0.323%, VSS 0.344% | `top_closure_5` |
-| Top hold buffers | under 8% of cell area | 1.97% | own check `hold-buffers`, `top_closure_5` |
-| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,351 placed | `top_closure_5` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets (67 before the antenna ECO) | `top_closure_5` |
-| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.338 ns, clock slew 78.7 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF) | `top_closure_5` |
-| Block testbench | every run passes | 10 of 10 runs | `signoff run --only bench` |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 0.59% (workload; VSS 1.454% before the spine jumpers of `top_closure_5`); shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `top_closure_6` |
+| Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `top_closure_6` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `top_closure_6` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets; antenna probe with the kit's deck (`make strict-antenna`): 12 gates over 200 inside `u_part2`, worst 282.3 (92, worst 584.8, before the partition-input ECO) | `top_closure_6` |
+| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.340 ns, clock slew 79.5 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF, 2.352 of 2.507 ns) | `top_closure_6` |
+| Block testbench | every run passes | 10 of 10 runs on the RTL; on both netlists of both levels from three random starts and all ones (`gatesim`) | `top_closure_6` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_5`, `partition_closure` |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_5` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 15 of 20 | `top_closure_6`, `partition_closure` |
+| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_6` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_5` after its antenna ECO (flow of this commit) except where a row names another run.
+The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_6` (flow of this commit) except where a row names another run.
 Each run record names its stage and quotes its reports. The whole sign-off
 runs are quoted in `runs/excerpts/`.
 
@@ -156,15 +172,14 @@ thread count.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- Partition (`runs/partition_eco2.rst`): signed off. The first of its two
-  whole runs failed `rtl` on the same files on which the second passed; the
-  cause is not known.
-- Top (`runs/top_closure_5.rst`): after the second timing ECO round, the spine
-  jumpers and the antenna ECO, the top's whole sign-off run passes every
-  check but `gatesim`, which misses `test=test_clocks` (below).
-- Top gate-level bench: `test=test_clocks` fails on the final netlist, because
-  it reads the ring node's forwarded count while the chains shift, and the
-  ring node's output flops are in chain 0.
+- Partition (`runs/partition_eco2.rst`, `runs/top_closure_6.rst`): signed
+  off. Of five whole runs on its hand-off, two failed `rtl` on files on which
+  the others passed (350 and 82 registers unmatched); the cause is not known.
+- Top (`runs/top_closure_6.rst`): its whole sign-off run ends SIGNOFF PASS
+  (30 checks), on a build made stage by stage, not from a clean checkout.
+- `test=test_clocks` judges the shift bursts of a netlist by the data that
+  the last capture left in chain 0 shifting past `ring_out_data`'s flops; a
+  stitch order that put those flops among equal bits would make it fail.
 - The spine jumpers are drawn by the second timing ECO round on the routed
   top, not by the power grid stage, which would rebuild the top; two `VSS`
   and three `VDD` column pieces lie over a strap of the other net and get
@@ -180,15 +195,21 @@ short:
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
   false`, as at a release over 10,000 cells), see row `top_drc_extra`.
 - Found by a probe, open: the kit's antenna deck, changed so that a diode
-  counts only where it joins the gate below the layer (`make strict-antenna`),
-  was run on the hand-off's GDS (45 min). It reports 92 gates inside the four partitions
-  whose cumulative ratio passes 200 from Metal3, the layer of the partitions'
-  pins, upward (86 over 220, worst 584.8), on nets that enter a partition
-  from the top. `signoff` does not
-  check the partitions' inputs, whose abstract has no antenna data, and the
-  partitions' input diodes do not count there. Diodes beside the partitions'
-  input pins in the top are the expected fix; they were not added.
+  counts only where it joins the gate below the layer (`make strict-antenna`,
+  45 min), reports 12 gates (6 cells) over 200 inside `u_part2` alone, on
+  nets inside the partition (200.6 to 282.3, 10 over 220). The same cells of
+  the other three partitions are not flagged, and the top draws nothing on
+  Metal1 to Metal5 that touches a partition's metal other than at its 275
+  Metal3 pins, the same in all four; the cause is not known. The 80 gates
+  behind the partitions' input pins that the probe found before (worst 584.8)
+  are cleared by the partition-input antenna ECO (`make top-eco4`); `signoff`
+  does not check the partitions' inputs, whose abstract has no antenna data.
+- The partition-input antenna ECO gives each partition pin half the gate area
+  that it reaches inside the partition, a share set against the probe's run
+  (at 0.6 two of the probe's pins were missed); it buffers 267 pins, a
+  conservative number, and the buffers' stubs are not checked against the
+  partition's own metal other than by the probe.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
   figures above. `make views` built the views of both levels from the hand-off
-  of run `top_closure_5` and the signed-off partition (`build/views/`), and
+  of run `top_closure_6` and the signed-off partition (`build/views/`), and
   `make chains` the 16 chain descriptions.
