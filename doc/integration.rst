@@ -442,8 +442,10 @@ following was not run or did not end:
   antenna deck, changed so that a diode counts only where it joins the gate
   below the layer (``make strict-antenna``), was run on the top's GDS: before
   the partition-input antenna ECO it found 92 gates inside the partitions
-  over a cumulative ratio of 200 (worst 584.8), after it 12, all on nets
-  inside ``u_part2`` (worst 282.3), whose cause is not known.
+  over a cumulative ratio of 200 (worst 584.8), after it 12 on nets inside
+  the partition (worst 282.3), which the same deck finds in the partition's
+  GDS alone, so that they stand in all four copies; the partition's route was
+  not changed for them.
 * A check of the views against the chip: ``make views`` wrote every view of
   both levels from the hand-off of run ``top_closure_5`` (quoted in its
   record), and no chip-level flow has read them.

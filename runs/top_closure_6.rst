@@ -23,12 +23,15 @@ are 46 cells:
   pins of single partitions. The ``csr`` bus is one net for two partitions,
   so the two share a ratio (584.8 for ``csr_wdata[29]`` in ``u_part0`` and
   ``u_part1``).
-- 5 lie in ``u_part2`` alone (ratios 200.6 to 282.3), on nets inside the
-  partition (the input of ``u_regs/fanout12320``, a clock buffer of
-  ``clk_regs``, a flop of ``u_regs/b_yy``). The same cells of the other three
-  partitions were not flagged, and a search of the merged GDS found no shape
-  of the top inside any partition except the supply straps and their vias.
-  The cause is not known; these are listed open.
+- 6 lie on nets inside the partition (ratios 200.6 to 282.3, among them the
+  input of ``u_regs/fanout12320``, a clock buffer of ``clk_regs`` and a flop
+  of ``u_regs/b_yy``), all reported at ``u_part2``. The same deck on the
+  partition's GDS alone (``scripts/strict_antenna.py --top cal_partition``,
+  after this run) finds the same 12 gates at the same ratios, so they lie in
+  the partition's own layout and stand in all four copies; the top's report
+  shows each once. ``signoff``'s antenna check, by the technology
+  LEF's rules, passes the partition. They are listed open; the
+  partition's route was not changed for them.
 
 Every one of the partition's 182 input pins reaches a diode of its own
 (``sg13g2_antennanp``, 2.0154 um2 of diffusion) besides its gate. Where the
@@ -157,8 +160,10 @@ its hand-off:
       Ant.b_Metal4          12 gates, worst cumulative ratio 282.3, 10 over 220
       FAIL strict-antenna: 12 gates flagged (limit 200), build/grysbok_cal/6_final.gds
 
-  All twelve are the six cells inside ``u_part2`` named above, with the same
-  ratios as before the stage; none lies behind a partition pin. A search of
+  All twelve are the six cells inside the partition named above, with the
+  same ratios as before the stage; none lies behind a partition pin. On the
+  partition's GDS alone the deck gives the same lines (12 gates, worst 282.3,
+  10 over 220). A search of
   the merged GDS (a script outside the flow, not committed) found that the top's own shapes touch a
   partition's Metal1 to Metal5 only at 275 Metal3 shapes, the same number in
   each of the four partitions.

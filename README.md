@@ -105,7 +105,7 @@ spine and the trunks between the four partitions.
 | Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 0.59% (workload; VSS 1.454% before the spine jumpers of `top_closure_5`); shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `top_closure_6` |
 | Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `top_closure_6` |
 | Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `top_closure_6` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets; antenna probe with the kit's deck (`make strict-antenna`): 12 gates over 200 inside `u_part2`, worst 282.3 (92, worst 584.8, before the partition-input ECO) | `top_closure_6` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets; antenna probe with the kit's deck (`make strict-antenna`): 12 gates over 200 on nets inside the partition, the same in its GDS alone, worst 282.3 (92, worst 584.8, before the partition-input ECO) | `top_closure_6` |
 | Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.340 ns, clock slew 79.5 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF, 2.352 of 2.507 ns) | `top_closure_6` |
 | Block testbench | every run passes | 10 of 10 runs on the RTL; on both netlists of both levels from three random starts and all ones (`gatesim`) | `top_closure_6` |
 | Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
@@ -196,11 +196,13 @@ short:
   false`, as at a release over 10,000 cells), see row `top_drc_extra`.
 - Found by a probe, open: the kit's antenna deck, changed so that a diode
   counts only where it joins the gate below the layer (`make strict-antenna`,
-  45 min), reports 12 gates (6 cells) over 200 inside `u_part2` alone, on
-  nets inside the partition (200.6 to 282.3, 10 over 220). The same cells of
-  the other three partitions are not flagged, and the top draws nothing on
-  Metal1 to Metal5 that touches a partition's metal other than at its 275
-  Metal3 pins, the same in all four; the cause is not known. The 80 gates
+  45 min), reports 12 gates (6 cells) over 200 on nets inside the partition
+  (200.6 to 282.3, 10 over 220). The same deck on the partition's GDS alone
+  finds the same 12 at the same ratios, so they lie in the partition's own
+  layout and stand in all four copies; the top's report shows each once, at
+  `u_part2`. `signoff`'s antenna check, by the technology LEF's rules, passes the
+  partition; the partition's own route was not
+  changed for them. The 80 gates
   behind the partitions' input pins that the probe found before (worst 584.8)
   are cleared by the partition-input antenna ECO (`make top-eco4`); `signoff`
   does not check the partitions' inputs, whose abstract has no antenna data.
