@@ -1,38 +1,70 @@
 #!/usr/bin/env bash
 # every level to GDS, the sign-off run of each and the project's own checks; the failures are the next work
+#
+# Steps that need nothing from each other run side by side, so that the whole fits in fewer hours:
+#   the RTL random starts beside the partition's flow;
+#   the partition's sign-off run (4 cores) beside the top's flow, which reads only the partition's database;
+#   the top's sign-off run (8 cores) beside the views and the netlist simulations, which read only the
+#   top's database; the own checks last, since they read both sign-off runs.
+# The flows keep their thread counts (partition 8, top 12), so their results are those of a run one step at
+# a time. The top's sign-off run reads the partition's report for its levels check, so it waits for it.
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff_logs
-passed=0
-failed=0
+logs=build/signoff_logs
+mkdir -p "$logs"
+rm -f "$logs"/*.status
 
 step() {
   local name=$1
   shift
-  echo "== $name: $*"
+  echo "== $name: $* (started $(date -u +%H:%M:%S))"
   local start=$SECONDS
-  if "$@" >"build/signoff_logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo pass >"$logs/$name.status"
     echo "step $name passed ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
+    echo fail >"$logs/$name.status"
     echo "step $name FAILED ($((SECONDS - start)) s)"
   fi
-  tail -n 5 "build/signoff_logs/$name.log"
+  tail -n 5 "$logs/$name.log"
+}
+
+passed_step() {
+  [ "$(cat "$logs/$1.status" 2>/dev/null)" = pass ]
 }
 
 # A sign-off verdict of OPEN exits 0 and leaves its misses in signoff/pending.
-step random-starts make random-starts
+step random-starts make random-starts &
+random_pid=$!
 step partition-flow make part-final
-step partition-signoff signoff run signoff/cal_partition.toml -j 8 --out build/signoff/cal_partition
+
+step partition-signoff signoff run signoff/cal_partition.toml -j 4 --out build/signoff/cal_partition &
+part_signoff_pid=$!
 step top-flow make top-final
+wait "$part_signoff_pid"
+
+step top-signoff signoff run signoff/grysbok_cal.toml -j 8 --out build/signoff/grysbok_cal &
+top_signoff_pid=$!
 step views make views
-step top-signoff signoff run signoff/grysbok_cal.toml -j 8 --out build/signoff/grysbok_cal
 step scan-shift make scan-shift
 step chains make chains
 step netlist-xcheck make netlist-xcheck NETLIST=final
 step netlist-bist make netlist-bist NETLIST=final
+wait "$top_signoff_pid"
 step own-checks make own-checks
+wait "$random_pid"
 
+names="random-starts partition-flow partition-signoff top-flow views top-signoff scan-shift chains
+  netlist-xcheck netlist-bist own-checks"
+passed=0
+failed=0
+for name in $names; do
+  if passed_step "$name"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "failed: $name"
+  fi
+done
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,11 @@
 include = "signoff/cal_partition.limits.toml"
 design = "designs/cal_partition.json"
+# In the two whole runs where the rtl check failed (350 and 82 registers unmatched, on a layout that
+# passed in the other three), its folder shows a second, optimised read of the RTL and ABC at a conflict
+# limit of 100 in place of 3,000, and the check took three times as long: a fall-back after a time-out on a
+# loaded machine, as far as the folder shows. make signoff runs this level beside the top's flow, so its
+# tools get three times the default time-outs.
+patience = 3
 
 [files]
 synth = "build/cal_partition/1_synth.v"

@@ -165,7 +165,10 @@ about 15 minutes.
 next work. Build results go to `build/`, which may be a link to a cache
 folder. Stages rerun when the content of their inputs changes. The partition's
 stages run at 8 threads and the top's at 12, because results depend on the
-thread count.
+thread count. Steps that need nothing from each other run side by side
+(`scripts/signoff.sh`): the random starts beside the partition's flow, the
+partition's sign-off run beside the top's flow, and the top's sign-off run
+beside the views and the netlist simulations; the own checks come last.
 
 ## Open items
 
