@@ -262,6 +262,17 @@ cell area without the macros.
      - 0 (sign-off drc; extra sets not run)
      - 649,969
 
+   * - :doc:`clean_signoff_1` (``make signoff`` from a clean checkout; not ended)
+     - both
+     - partition GDS; top through its first ECO's detailed route at the end of the session
+     - 39,502 (partition)
+     - +0.125 (partition)
+     - 0
+     - +0.052 (partition)
+     - n/a
+     - 0 (partition)
+     - 545,285 (partition)
+
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its
 session; its flow changes were taken into :doc:`top_closure`, which was

@@ -3,11 +3,14 @@
 #
 # Steps that need nothing from each other run side by side, so that the whole fits in fewer hours:
 #   the RTL random starts beside the partition's flow;
-#   the partition's sign-off run (4 cores) beside the top's flow, which reads only the partition's database;
-#   the top's sign-off run (8 cores) beside the views and the netlist simulations, which read only the
+#   the partition's sign-off run (8 cores) beside the top's flow, which reads only the partition's database;
+#   the top's sign-off run (10 cores) beside the views and the netlist simulations, which read only the
 #   top's database; the own checks last, since they read both sign-off runs.
 # The flows keep their thread counts (partition 8, top 12), so their results are those of a run one step at
 # a time. The top's sign-off run reads the partition's report for its levels check, so it waits for it.
+# The top's flow runs at a lower priority while the partition's sign-off run goes on: at 4 cores beside it,
+# that run's rtl check took over 35 minutes before its proof and then fell back to a weaker one that
+# reported 82 registers as different (runs/clean_signoff_1).
 set -u
 cd "$(dirname "$0")/.."
 logs=build/signoff_logs
@@ -38,12 +41,12 @@ step random-starts make random-starts &
 random_pid=$!
 step partition-flow make part-final
 
-step partition-signoff signoff run signoff/cal_partition.toml -j 4 --out build/signoff/cal_partition &
+step partition-signoff signoff run signoff/cal_partition.toml -j 8 --out build/signoff/cal_partition &
 part_signoff_pid=$!
-step top-flow make top-final
+step top-flow nice -n 10 make top-final
 wait "$part_signoff_pid"
 
-step top-signoff signoff run signoff/grysbok_cal.toml -j 8 --out build/signoff/grysbok_cal &
+step top-signoff signoff run signoff/grysbok_cal.toml -j 10 --out build/signoff/grysbok_cal &
 top_signoff_pid=$!
 step views make views
 step scan-shift make scan-shift

@@ -1,0 +1,120 @@
+make signoff from a clean checkout, first attempt
+=================================================
+
+``make signoff`` in a fresh clone of commit ``ff05912`` with an empty build
+folder, started at 01:12:48 UTC, with the schedule of that commit: the random
+starts beside the partition's flow, the partition's sign-off run at four
+cores beside the top's flow, the top's sign-off run beside the views and the
+netlist simulations, the own checks last. The flows ran at their fixed thread
+counts (partition 8, top 12).
+
+Steps that ended
+----------------
+
+From ``build/signoff_logs`` of the clone::
+
+    step random-starts passed (1441 s)
+    random starts: 130 passed, 0 failed (seeds 4 to 16, 10 runs each)
+    step partition-flow passed (2306 s)
+    step partition-signoff FAILED (3306 s)
+
+Same results as the stage-by-stage build
+----------------------------------------
+
+The clean build was compared, file by file, with the build on which both
+levels' whole sign-off runs of :doc:`top_closure_6` passed:
+
+================================== =========================================
+File                               Clean build against that build
+================================== =========================================
+partition ``1_synth.v``            the same bytes
+partition ``6_final.odb``, ``.v``  the same bytes
+partition ``6_final.gds``          the same layout (klayout's LayoutDiff); the
+                                   bytes differ only in the GDS time stamps
+top ``1_synth.v``                  the same bytes
+partition views read by the top    the same bytes (slow and fast Liberty,
+                                   LEF abstract)
+top ``4_place.odb``                the same bytes
+top ``6_groute.odb``               the same bytes
+top ``7_route.odb``                the same bytes (detailed route 68 minutes
+                                   at 12 threads, ended 03:15)
+top ``7_eco_setup.odb``            the same bytes
+================================== =========================================
+
+The partition's sign-off step
+-----------------------------
+
+The partition's run ended ``SIGNOFF FAIL`` on ``rtl`` alone (28 passed)::
+
+    FAIL  rtl          4 of 6 items passed, 2979 s
+    registers: 82 of 3107 registers' next states differ from the RTL: sat_mask,
+               csr_rdata[0], csr_rdata[11], csr_rdata[12], csr_rdata[13] and 77 more
+    macros:    116 of 1530 macro inputs differ from the RTL:
+               g_acc[3].u_sram.u_macro/A_ADDR[0], ... and 111 more
+
+The check's folder shows what it did. It read the RTL in 1.5 minutes
+(``read_slang-written``, 01:51 to 01:53); 37 minutes later (02:30) it read
+the RTL a second time with Yosys's optimisation (``read_slang-optimised``) and
+ran ABC with a conflict limit of 100 (``&fraig -x -C 100; &sat -a -z -C
+100``). In the passing runs there is no second read, and ABC runs with a limit
+of 3,000 about ten minutes after the read. The count of registers it compares
+differs too: 3,107 here, 3,157 in the passing runs. The same happened in the
+earlier failing whole run ``cal_partition_c9`` (350 of 3,124 registers, the
+second read 42 minutes after the first, ABC at 100). The other earlier failing
+run, ``cal_partition_e2r``, gave the same 82 of 3,107 registers as here; its
+folder was deleted before this run, so its reads were not looked at. ``patience = 3`` in the partition's configuration, new in
+this commit, did not lengthen that time.
+
+So the check falls back to a weaker proof when its first proof has not ended
+within about 35 to 40 minutes, and reports what that proof cannot match as
+different. A run at four cores beside the top's detailed route (12 threads)
+and a three-core run elsewhere on the machine was slow enough for that.
+
+A second whole run of the partition in the same clone, on the same build, at
+eight cores beside the top's detailed route (``-j 8 --out
+build/signoff/cal_partition_j8``, 41 minutes), read the RTL once and ran ABC
+at a limit of 3,000 19 minutes later::
+
+    PASS  rtl          7 of 7 items passed, 1335 s
+    SIGNOFF PASS cal_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+That run is not a step of ``make signoff``. Its figures equal those of the
+passing runs of :doc:`top_closure_6`: setup +0.125 ns, hold +0.052 ns, drop
+0.069%, 39,502 placed cells, 53.56% utilisation.
+
+In the clone's first sign-off run, ``lock`` was not applicable: the locked
+limits were not where the command looks for them beside the clone. They were
+put there before the second run, in which ``lock`` passed.
+
+Change
+------
+
+``scripts/signoff.sh`` now runs the partition's sign-off run at eight cores
+and the top's flow at a lower priority (``nice -n 10``) beside it, and the
+top's sign-off run at ten cores. The flows' thread counts are unchanged, so
+their results are too.
+
+Release bars
+------------
+
+``signoff run --release`` on the stage-by-stage build of
+:doc:`top_closure_6` (the same files as the clean build, where compared
+above), each at three cores beside the clean run:
+
+- partition (``--out build/signoff/rel_probe_part``, 42 minutes): ``SIGNOFF
+  PASS cal_partition: 30 passed; not applicable: frozen, rebuilt, levels,
+  faults``, with ``record`` (19 of 19 figures within 2% of
+  ``runs/signoff.csv``);
+- top (``--out build/signoff/rel_probe_top``, 47 minutes at a lower priority):
+  ``SIGNOFF PASS grysbok_cal: 31 passed; not applicable: frozen, rebuilt,
+  faults``, with ``lock``, ``levels`` and ``record``.
+
+These are probes of the bars, not release 1.0: that waits for a ``make
+signoff`` from a clean checkout whose every step passes.
+
+Where the run stood
+-------------------
+
+The top's first timing ECO (``make top-eco``) started at 03:15; it removes
+and reroutes every net's wires. This record is written while the run goes on;
+where it stood when the session ended is in the next run record.

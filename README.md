@@ -22,7 +22,14 @@ east edge.
 
 Both levels have a whole sign-off run that ends SIGNOFF PASS (run
 `top_closure_6`), on a build made stage by stage; no `make signoff` from a
-clean checkout has given them, and release 1.0 is not made. The RTL was frozen at commit `416a38d`; two
+clean checkout has given them, and release 1.0 is not made. The first
+`make signoff` from a clean checkout (run `clean_signoff_1`) rebuilt the
+partition and the top up to the top's first ECO with the same bytes as that
+build; its partition sign-off step failed `rtl` alone, whose proof fell back
+to a weaker one after running slowly at four cores beside the top's flow (a
+second whole run at eight cores passed), and the run did not end within its
+session. `signoff run --release` passes at both levels on the stage-by-stage
+build. The RTL was frozen at commit `416a38d`; two
 changes have been made since, each named in its commit with its reason: the
 partitions' clock gates are held open in reset (the gate-level bench from
 random starts), and the scan links into the partitions pass AND gates with
@@ -97,7 +104,7 @@ spine and the trunks between the four partitions.
 | Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `partition_eco2` |
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
 | Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
-| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the changed bench (`partition_eco2`: 29 checks; of five whole runs on this layout, two failed `rtl` alone, one `gatesim` on an earlier form of the changed test) | `top_closure_6` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the changed bench (`partition_eco2`: 29 checks; of eight whole runs on this layout, three failed `rtl` alone, each where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`), one `gatesim` on an earlier form of the changed test) | `top_closure_6` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `top_closure_6` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
 | Top setup and hold, all modes | closed | setup +0.227 ns at slow (`merge_data[20]`), hold +0.018 ns at fast (`north_data[347]`), in every mode; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `top_closure_6` |
