@@ -94,7 +94,8 @@
       "tests/cases/saturation",
       "tests/cases/singular",
       "tests/cases/zero_then_normal",
-      "tests/cases/channel_map"
+      "tests/cases/channel_map",
+      "tests/cases/long_solve"
     ],
     "timescale": "1ns/1ps",
     "seconds": 30,

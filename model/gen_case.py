@@ -18,6 +18,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 BROADCAST = 0x6000
 ROUNDS = 0x01
 MAX_ITER = 0x02
+TOLERANCE = 0x03
 
 
 def settings(rounds, max_iter, **extra):
@@ -131,6 +132,16 @@ def case_channel_map(lanes):
                 description="phase ramp over the elements set by the band channel group")
 
 
+def case_long_solve(lanes):
+    # TOLERANCE 0 ends no solve early, so every subband runs MAX_ITER sweeps: twelve pass the eighth sweep,
+    # which the reset value of MAX_ITER (8) and the other cases never reach
+    rng = np.random.default_rng(107)
+    jones = group_jones(rng)
+    return Case("long_solve", settings(1, 12) + [(BROADCAST | TOLERANCE, 0)],
+                [CaseIntegration(stream_for(rng, jones, 1, lanes))], lanes=lanes,
+                description="MAX_ITER 12 and TOLERANCE 0, so every subband runs twelve sweeps")
+
+
 CASES = {
     "workload": case_workload,
     "r1": case_r1,
@@ -139,6 +150,7 @@ CASES = {
     "singular": case_singular,
     "zero_then_normal": case_zero_then_normal,
     "channel_map": case_channel_map,
+    "long_solve": case_long_solve,
 }
 
 

@@ -679,6 +679,7 @@
 
   // a singular element and an all-zero integration
   task automatic test_singular();
+    watchdog_ns = 8.0e6;
     bring_up();
     load_case("singular");
     write_case_config();
@@ -689,6 +690,12 @@
     u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
     run_case_integration(0, 0, "all-zero integration");
     run_case_integration(1, 0, "integration after the all-zero one");
+    // TOLERANCE 0 ends no solve early: every subband runs MAX_ITER = 12 sweeps, past the eighth, which
+    // the reset value of MAX_ITER and the other cases never reach (ITERATIONS 192 in every partition)
+    load_case("long_solve");
+    write_case_config();
+    u_ring.write_ok(BROADCAST | 16'(CTRL), 32'h4);
+    run_case_integration(0, 0, "twelve sweeps a subband");
   endtask
 
   // The smallest first-sweep change among the subbands of partition 0 in case r2 (subband 8). At this
