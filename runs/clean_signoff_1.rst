@@ -112,6 +112,36 @@ above), each at three cores beside the clean run:
 These are probes of the bars, not release 1.0: that waits for a ``make
 signoff`` from a clean checkout whose every step passes.
 
+Bench changes beside the run
+----------------------------
+
+Two survivors of the mutant runs got tests while the run went on. The flows
+do not read the bench, so the clean build's stages stand for the commits that
+carry them; the sign-off runs of the next ``make signoff`` use the new bench.
+
+- Case ``long_solve`` (``MAX_ITER`` 12, ``TOLERANCE`` 0, from
+  ``model/gen_case.py``) at the end of ``test=singular``: every subband runs
+  twelve sweeps, past the eighth that no case reached. It kills the
+  partition's control survivor ``sweep[3]`` stuck at 0
+  (``cal_solver.sv:366``), which never ends that solve.
+- ``test=bist`` starts a second test right after a completed one and reads
+  MBIST_STATUS at its start (busy, not done) and end. The block's control
+  survivor in ``cal_bist_seq.sv:137`` (``armed`` without the check that done
+  is low first) still survives it, and stays listed in ``tb/README.rst``.
+
+``signoff run --only`` on the stage-by-stage build (same netlists as the
+clean build):
+
+================================ ==================== ====================
+Check                            grysbok_cal          cal_partition
+================================ ==================== ====================
+bench (RTL)                      15 of 15 items       13 of 13 items
+gatesim                          20 of 20             20 of 20
+mutants, all modules             26 of 30 (as before) 26 of 30 (as before)
+mutants, control logic           14 of 20 (as before) 16 of 20 (was 15)
+coverage, lines and branches     99.34% and 98.94%    99.45% and 99.04%
+================================ ==================== ====================
+
 Where the run stood
 -------------------
 

@@ -528,6 +528,7 @@
     logic [31:0] data;
     logic [3:0] captured;
     bit valid;
+    watchdog_ns = 6.0e6;
     bring_up();
 
     // TAP basics
@@ -585,14 +586,28 @@
     wait_bist_done("BIST after the integration");
     u_tap.mbist_control(8'b0000_0000);
 
+    // a second test right after the first: its start clears done, and busy stays up until it ends
+    u_tap.mbist_control(8'b0000_0001);
+    u_tap.mbist_status(status);
+    check(status[1:0] == 2'b10, $sformatf("MBIST_STATUS %018h at a start right after a completed test: busy and not done expected",
+                                          status));
+    read_state(1, data);
+    check(data[2:0] == 3'd5 && data[4], $sformatf("partition 1 STATUS %08h in the second test", data));
+    wait_bist_done("second BIST right after the first");
+    u_tap.mbist_control(8'b0000_0000);
+
     // identity after BIST
     run_case_integration(0, 0, "r2 after BIST");
 
-    // a test aborted by trst_n also restarts from identity
+    // a test aborted by trst_n also restarts from identity; started after a completed test, it clears done
+    // and shows busy until it ends
     u_tap.mbist_control(8'b0000_0001);
     core_cycles(400);
     read_state(2, data);
     check(data[2:0] == 3'd5 && data[4], $sformatf("partition 2 STATUS %08h during BIST", data));
+    u_tap.mbist_status(status);
+    check(status[1:0] == 2'b10, $sformatf("MBIST_STATUS %018h during a second test: busy and not done expected",
+                                          status));
     u_ring.write_ok(partition_address(2, MEM_SELECT), 32'h0000_0005);
     u_ring.read_expect(partition_address(2, MEM_DATA_LO), 32'h0, "MEM_DATA_LO during BIST");
     pulse_resets(0, 0, 1, 300.0);
