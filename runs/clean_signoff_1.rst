@@ -145,6 +145,27 @@ coverage, lines and branches     99.34% and 98.94%    99.45% and 99.04%
 Where the run stood
 -------------------
 
-The top's first timing ECO (``make top-eco``) started at 03:15; it removes
-and reroutes every net's wires. This record is written while the run goes on;
-where it stood when the session ended is in the next run record.
+The top's flow ended at 06:09 (``step top-flow passed (15474 s)``, 4 hours
+18 minutes): synthesis to global route 16 minutes, detailed route 68, the
+first timing ECO (which reroutes every net) 93, the second round 24, the
+antenna ECO 19, the antenna ECO at the partitions' inputs 33, the final stage
+5. Its databases equal those of the stage-by-stage build:
+
+================================== =========================================
+File                               Clean build against that build
+================================== =========================================
+top ``7_eco.odb`` to ``7_eco4``    the same bytes, each
+top ``6_final.odb``, ``6_final.v`` the same bytes
+top ``6_final.spef``               differs (not compared further)
+================================== =========================================
+
+``make views`` then passed (297 s), and the top's sign-off run, the scan
+shift simulation and the steps after them were still running when this
+record was written; the top's sign-off run reads the partition's failed report
+for its levels check. The end of the session stops them.
+
+The build of this clone is kept. The next ``make signoff`` in it, at a commit
+whose changes since ``ff05912`` lie outside the flows' inputs (the step
+schedule, the bench and the documents), should rerun no flow stage, since
+each stage's stamp hashes its inputs' content, and reruns every sign-off run
+and check; its log will show whether a stage reran.

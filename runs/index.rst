@@ -264,14 +264,14 @@ cell area without the macros.
 
    * - :doc:`clean_signoff_1` (``make signoff`` from a clean checkout; not ended)
      - both
-     - partition GDS; top through its first ECO's detailed route at the end of the session
-     - 39,502 (partition)
-     - +0.125 (partition)
+     - both levels to GDS, the same databases as top_closure_6; partition sign-off failed rtl alone, top sign-off stopped by the session's end
+     - 36,618 (top)
+     - +0.227 (top, top_closure_6's run on the same database)
      - 0
-     - +0.052 (partition)
+     - +0.018 (top, as before)
      - n/a
-     - 0 (partition)
-     - 545,285 (partition)
+     - 0 (partition; top not ended)
+     - 649,969 (top)
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -23,13 +23,13 @@ east edge.
 Both levels have a whole sign-off run that ends SIGNOFF PASS (run
 `top_closure_6`), on a build made stage by stage; no `make signoff` from a
 clean checkout has given them, and release 1.0 is not made. The first
-`make signoff` from a clean checkout (run `clean_signoff_1`) rebuilt the
-partition and the top up to the top's first ECO with the same bytes as that
-build; its partition sign-off step failed `rtl` alone, whose proof fell back
-to a weaker one after running slowly at four cores beside the top's flow (a
-second whole run at eight cores passed), and the run did not end within its
-session. `signoff run --release` passes at both levels on the stage-by-stage
-build. The RTL was frozen at commit `416a38d`; two
+`make signoff` from a clean checkout (run `clean_signoff_1`, commit
+`ff05912`) rebuilt both levels to GDS in 5 hours, with final databases and
+netlists equal byte for byte to that build's; its partition sign-off step
+failed `rtl` alone, whose proof fell back to a weaker one after running slowly
+at four cores beside the top's flow (a second whole run at eight cores
+passed), and its top sign-off run was stopped by the end of its session.
+`signoff run --release` passes at both levels on the stage-by-stage build. The RTL was frozen at commit `416a38d`; two
 changes have been made since, each named in its commit with its reason: the
 partitions' clock gates are held open in reset (the gate-level bench from
 random starts), and the scan links into the partitions pass AND gates with
@@ -222,6 +222,8 @@ short:
   conservative number, and the buffers' stubs are not checked against the
   partition's own metal other than by the probe.
 - Not done: release 1.0. No `make signoff` from a clean checkout has given the
-  figures above. `make views` built the views of both levels from the hand-off
+  figures above; the first (run `clean_signoff_1`) rebuilt both levels with the
+  same databases, failed the partition's `rtl` once on a loaded machine, and
+  was stopped in the top's sign-off run by the end of its session. `make views` built the views of both levels from the hand-off
   of run `top_closure_6` and the signed-off partition (`build/views/`), and
   `make chains` the 16 chain descriptions.
