@@ -405,36 +405,34 @@ pin whose wire would break the rule (run ``top_closure_6``; 267 pins).
 What was run
 ------------
 
-Both levels have a whole sign-off run that ends ``SIGNOFF PASS`` (run
-``top_closure_6``), on a build made stage by stage; no ``make signoff`` from
-a clean checkout has given them, and release 1.0 is not made. Every open item
-stands in ``signoff/pending``
-with its figure, and the state of the design is kept in ``README.md`` and in
-the run table of ``runs/index.rst``.
+These notes describe release 1.0, commit ``e2dc0eb`` (record
+``runs/release_1_0.rst``). Its ``make signoff`` passed all 11 steps: both
+levels' whole sign-off runs ended ``SIGNOFF PASS`` (``cal_partition`` 30
+checks, ``grysbok_cal`` 31), and ``signoff run --release`` then passed at
+both levels on that build. That ``make signoff`` ran in two invocations in
+one checkout: the first, of commit ``ff05912`` with an empty build folder,
+built both levels from the sources to GDS and the views (run
+``clean_signoff_1``); the second, at ``e2dc0eb``, rebuilt no flow stage or
+view, since their inputs did not change, and ran every sign-off run,
+simulation and own check again. Every open item stands in
+``signoff/pending`` with its figure, and the state of the design is kept in
+``README.md`` and in the run table of ``runs/index.rst``.
 
-The partition is signed off: after a second ECO round its whole sign-off run
-ended ``SIGNOFF PASS`` (run ``partition_eco2``). An earlier whole run on the
-same files failed only ``rtl``, which passed alone and in the later run, and
-a whole run in run ``top_closure_6`` failed ``rtl`` in the same way. The
-top was rebuilt on the views of that partition and routed clean (run
-``top_closure_4``), then given a timing ECO with a fresh route, a second
-timing ECO round that keeps the routes and draws the spine jumpers, an
-antenna ECO that raises the gate area at the pins over a rule (run
-``top_closure_5``), and an antenna ECO at the partitions' inputs that puts a
-buffer beside each partition input pin over the rule when the pin is given
-half the gate area that it reaches inside the partition (run
-``top_closure_6``). With the changed ``test=test_clocks`` (described in
-``tb/README.rst``) the partition's whole sign-off run ended ``SIGNOFF PASS``
-again, and the top's whole sign-off run ended ``SIGNOFF PASS`` with 30 checks
-passed. On the final netlists of both levels
-the scan shift simulation through all 16 chains, the four-state check of the
-control outputs after reset and memory BIST through the TAP, with and without
-injected faults, have passed, and the project's own checks ran (all pass:
-flat timing, partition shape, channel widths, hold-buffer shares, and the
-drop in shift with both levels' sums). The views in ``build/views`` were
-written by ``make views`` from this hand-off and the signed-off partition.
-The block testbench runs on the RTL are listed in ``tb/README.rst``. The
-following was not run or did not end:
+The released layout is that of run ``top_closure_6``: the partition after its
+second ECO round (run ``partition_eco2``), and the top rebuilt on that
+partition's views (run ``top_closure_4``), then given a timing ECO with a
+fresh route, a second timing ECO round that keeps the routes and draws the
+spine jumpers, an antenna ECO that raises the gate area at the pins over a
+rule (run ``top_closure_5``), and an antenna ECO at the partitions' inputs
+(run ``top_closure_6``); the clean build's final databases equal that run's
+byte for byte. On the final netlists of both levels, in release 1.0's ``make
+signoff``, the scan shift simulation through all 16 chains, the four-state
+check of the control outputs after reset and memory BIST through the TAP,
+with and without injected faults, passed, and so did the project's own
+checks: flat timing, partition shape, channel widths, hold-buffer shares, and
+the drop in shift with both levels' sums. The views in ``build/views`` are
+written by ``make views`` from that build. The block testbench runs on the RTL
+are listed in ``tb/README.rst``. The following was not run:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
 * A check of the antennas at the partitions' inputs by ``signoff``, which
@@ -447,7 +445,6 @@ following was not run or did not end:
   GDS alone, so that they stand in all four copies; the partition's route was
   not changed for them.
 * A check of the views against the chip: ``make views`` wrote every view of
-  both levels from the hand-off of run ``top_closure_5`` (quoted in its
-  record), and no chip-level flow has read them.
+  both levels from the released build, and no chip-level flow has read them.
 * Chip-level timing and IR analysis with the block's views, which belong to
   the chip.

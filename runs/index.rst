@@ -262,16 +262,26 @@ cell area without the macros.
      - 0 (sign-off drc; extra sets not run)
      - 649,969
 
-   * - :doc:`clean_signoff_1` (``make signoff`` from a clean checkout; not ended)
+   * - :doc:`clean_signoff_1` (``make signoff`` from a clean checkout, commit ``ff05912``; not ended)
      - both
-     - both levels to GDS, the same databases as top_closure_6; partition sign-off failed rtl alone, top sign-off stopped by the session's end
+     - both levels to GDS, the same databases as top_closure_6; partition sign-off failed rtl alone, so the top's failed levels alone (30 passed); own checks stopped by the session's end
      - 36,618 (top)
-     - +0.227 (top, top_closure_6's run on the same database)
+     - +0.227 (top)
      - 0
-     - +0.018 (top, as before)
+     - +0.018 (top)
      - n/a
-     - 0 (partition; top not ended)
+     - 0
      - 649,969 (top)
+   * - :doc:`release_1_0` (``make signoff`` of commit ``e2dc0eb`` in the same checkout, all 11 steps pass; ``signoff run --release`` at both levels)
+     - both
+     - sign-off runs, simulations and own checks on the build of clean_signoff_1; SIGNOFF PASS at both levels, release bars passed
+     - 39,502 (partition), 36,618 (top)
+     - +0.125 (partition), +0.227 (top)
+     - 0
+     - +0.052 (partition), +0.018 (top)
+     - n/a
+     - 0
+     - 545,285 (partition), 649,969 (top)
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -10,118 +10,86 @@ vectors to the partitions, carries the beam bus through three register stages,
 merges the weights onto a 128-bit valid/ready port, and holds the ring node, an
 IEEE 1149.1 TAP and memory BIST for all twenty SRAMs.
 
-![routed partition](runs/images/cal_partition_closure.png)
+![routed top](runs/images/grysbok_cal_closure6.png)
 
-Routed `cal_partition` (run `partition_closure`, colours by unit, SRAMs grey,
-north at the top): the Jones SRAM along the north edge, the four accumulator
-SRAMs in two rows at the east end of the south edge with the correlator in
-the channel between them, the solver north of them, and every port on the
-east edge.
+Routed `grysbok_cal` as released (run `top_closure_6`, whose databases
+release 1.0 rebuilt byte for byte; colours by unit, partitions grey, north at
+the top): the four partitions in the corners, and the vector dealer, beam
+pipeline and weight merge in the spine and the trunks between them.
 
 ## Status
 
-Both levels have a whole sign-off run that ends SIGNOFF PASS (run
-`top_closure_6`), on a build made stage by stage; no `make signoff` from a
-clean checkout has given them, and release 1.0 is not made. The first
-`make signoff` from a clean checkout (run `clean_signoff_1`, commit
-`ff05912`) rebuilt both levels to GDS in 5 hours, with final databases and
-netlists equal byte for byte to that build's; its partition sign-off step
-failed `rtl` alone, whose proof fell back to a weaker one after running slowly
-at four cores beside the top's flow (a second whole run at eight cores
-passed), and its top sign-off run was stopped by the end of its session.
-`signoff run --release` passes at both levels on the stage-by-stage build. The RTL was frozen at commit `416a38d`; two
-changes have been made since, each named in its commit with its reason: the
-partitions' clock gates are held open in reset (the gate-level bench from
-random starts), and the scan links into the partitions pass AND gates with
-`scan_en` (a functional path into a partition's scan input, and the
-equivalence checks' tool rows).
+**Release 1.0 is commit `e2dc0eb`** (record `runs/release_1_0.rst`). Both
+levels are signed off on it:
 
-The partition was rebuilt on an outline at 53% of its final layout (run
-`partition_closure`), and a second ECO round on its routed database (run
-`partition_eco2`) sized up the drivers of the nets that cross the upper SRAM
-row and split the registers whose clock wire crosses it onto buffers beside
-them. Its second whole `signoff run` gave **SIGNOFF PASS** for `cal_partition`
-(29 checks passed). The first whole run on the same files had failed only
-`rtl` (82 registers unmatched, 76 undecided), which passed alone and in the
-second run; the cause of that difference is not known.
+- `make signoff` passed all 11 of its steps: `SIGNOFF PASS` for
+  `cal_partition` (30 checks) and for `grysbok_cal` (31 checks), the random
+  starts, the scan shift simulation, the chain descriptions, the four-state
+  check, memory BIST through the TAP with and without injected faults, the
+  views and the own checks;
+- `signoff run --release` then passed at both levels on that build.
 
-The top was rebuilt from synthesis on the views of the signed-off partition
-(run `top_closure_4`, flow of commit `47b950e`), routed clean, and given a
-timing ECO that routed it afresh. Runs `top_closure_5` and `top_closure_6` add
-four stages on that route, each of which reroutes only the nets it touches
-and keeps every other wire:
+That `make signoff` ran in two invocations in one checkout. The first, of
+commit `ff05912` with an empty build folder (run `clean_signoff_1`), built
+both levels from the sources to GDS and the views; the end of its session
+stopped it in the own checks. The second, at `e2dc0eb`, whose changes lie
+outside every flow stage's and view's inputs, rebuilt no stage (each stage
+reruns only when its inputs' content changes) and ran every sign-off run,
+simulation and own check again. A `make signoff` of `e2dc0eb` from an empty
+build folder in one invocation was started beside it; its partition
+sign-off run passed with the same figures, and `runs/release_1_0.rst` gives
+how far it got.
 
-- a second timing ECO round (`make top-eco2`): 41 cells sized and 32 buffers
-  added on the last weight-merge paths, two drivers sized for load, 7 hold
-  buffers at fast;
-- spine jumpers, drawn in that round: TopMetal1 jumpers that join the
-  spine's supply straps to the column pieces running into the northern
-  partitions, which the spine's `VSS` lacked (its drop was 1.454%);
-- an antenna ECO (`make top-eco3`) that raises the gate area at each pin over
-  an antenna rule, by sizing its cell (7 cells) or by a buffer beside it (62),
-  in two rounds: 67 antenna nets to none;
-- an antenna ECO at the partitions' inputs (`make top-eco4`, run
-  `top_closure_6`): each partition input pin is given, in the session, half
-  the gate area that it reaches inside the routed partition, and each pin then
-  over the rule gets a buffer beside it (267, at most 27.6 um from their
-  pins), with 21 of them sized in a second round. The antenna probe with the
-  kit's deck (`make strict-antenna`) went from 92 gates over the rule inside
-  the partitions to 12.
+The RTL was frozen at commit `416a38d`; two changes have been made since,
+each named in its commit with its reason: the partitions' clock gates are
+held open in reset (the gate-level bench from random starts), and the scan
+links into the partitions pass AND gates with `scan_en` (a functional path
+into a partition's scan input, and the equivalence checks' tool rows).
 
-The gate-level `test=test_clocks` read the count that the ring node forwards
-while the chains shift, which a netlist with chains cannot give: the ring
-node's output flops are scan flops. Its shift part now judges when
-`ring_out_data` changes (one phase of the five-cycle round, the same after a
-capture, four changes in consecutive rounds), and it passes on the RTL and
-both netlists of both levels; it fails on an RTL whose phase counter runs in
-capture.
-
-With the changed bench the partition's whole `signoff run` gave **SIGNOFF
-PASS** again (30 checks), and the top's whole `signoff run` on that hand-off
-(run `top_closure_6`) gave **SIGNOFF PASS** for `grysbok_cal` (30 checks):
-setup +0.227 ns, hold +0.018 ns, drop VDD 0.58% and VSS 0.59%, DRC on the
-main rule sets and LVS pass. These runs were made on the build of the
-sessions that made the changes, stage by stage; no `make signoff` from a
-clean checkout has repeated them, so there is no release yet.
-
-![routed top](runs/images/grysbok_cal_closure6.png)
-
-Routed top (run `top_closure_6`, after its antenna ECOs; colours by unit,
-partitions grey): the vector dealer, beam pipeline and weight merge in the
-spine and the trunks between the four partitions.
+How the layout got there is in the run records (`runs/index.rst`): the
+partition on an outline at 53% (run `partition_closure`) with a second ECO
+round on its routed database (`partition_eco2`); the top rebuilt on the
+signed-off partition's views (`top_closure_4`), with a timing ECO that routes
+it afresh, a second timing round that also draws the spine jumpers, an
+antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
+`top_closure_6`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Vector step at two lanes | at most 112 / L + 1.67 = 57.67 cycles | 57 cycles | bench `test=workload` |
-| Correlator lanes | 2 to 4, nearest 17,000 instances | 2 | `partition_lanes` |
-| 2x2 inversion | at most 28 cycles | 25 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 53% +- 1 point, 2.296 to 2.384 mm² | 1.600 at 53.49%, 1935.36 x 1209.60 um (2.341 mm²) | `partition_eco2` |
-| Partition size | 64,000 cells (limit; estimate 17,000 instances) | 29,655 synthesized | `partition_closure` |
-| Partition setup, slow, all modes | closed | +0.125 ns | `partition_eco2` |
-| Partition hold, fast, all modes | closed | +0.052 ns | `partition_eco2` |
-| Partition slew and capacitance | Liberty and SDC limits | 0 pins over (25 slew and 14 capacitance in `partition_closure`) | `partition_eco2` |
-| Partition clock-pin slew | 150 ps at typical | 105.9 ps (320.4 ps in `partition_closure`) | `partition_eco2` |
-| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `partition_eco2` |
-| Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `partition_eco2` |
-| Partition DRC, LVS, antennas | clean | clean | `partition_eco2` |
-| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the changed bench (`partition_eco2`: 29 checks; of eight whole runs on this layout, three failed `rtl` alone, each where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`), one `gatesim` on an earlier form of the changed test) | `top_closure_6` |
-| Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `top_closure_6` |
+| Vector step at two lanes | at most 112 / L + 1.67 = 57.67 cycles | 57 cycles | bench `test=workload`, `release_1_0` |
+| Correlator lanes | 2 to 4, nearest 17,000 instances | 2 | `partition_lanes` (choice), `release_1_0` (bench) |
+| 2x2 inversion | at most 28 cycles | 25 cycles | bench `test=workload`, `release_1_0` |
+| Partition outline | 1.6:1 at 53% +- 1 point, 2.296 to 2.384 mm² | 1.600 at 53.49%, 1935.36 x 1209.60 um (2.341 mm²) | own check `partition-shape`, `release_1_0` |
+| Partition size | 64,000 cells (limit; estimate 17,000 instances) | 29,655 logic cells synthesized (32,018 cells), 39,502 placed | `release_1_0` |
+| Partition setup, slow, all modes | closed | +0.125 ns | `release_1_0` |
+| Partition hold, fast, all modes | closed | +0.052 ns | `release_1_0` |
+| Partition slew and capacitance | Liberty and SDC limits | 0 pins over (25 slew and 14 capacitance in `partition_closure`) | `release_1_0` |
+| Partition clock-pin slew | 150 ps at typical | 105.9 ps (320.4 ps in `partition_closure`) | `release_1_0` |
+| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `release_1_0` |
+| Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `release_1_0` |
+| Partition DRC, LVS, antennas | clean | clean | `release_1_0` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
+| Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `release_1_0` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
-| Top setup and hold, all modes | closed | setup +0.227 ns at slow (`merge_data[20]`), hold +0.018 ns at fast (`north_data[347]`), in every mode; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `top_closure_6` |
+| Top setup and hold, all modes | closed | setup +0.227 ns at slow, hold +0.018 ns at fast; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `release_1_0` |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.58%, VSS 0.59% (workload; VSS 1.454% before the spine jumpers of `top_closure_5`); shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `top_closure_6` |
-| Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `top_closure_6` |
-| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `top_closure_6` |
-| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets; antenna probe with the kit's deck (`make strict-antenna`): 12 gates over 200 on nets inside the partition, the same in its GDS alone, worst 282.3 (92, worst 584.8, before the partition-input ECO) | `top_closure_6` |
-| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.340 ns, clock slew 79.5 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF, 2.352 of 2.507 ns) | `top_closure_6` |
-| Block testbench | every run passes | 10 of 10 runs on the RTL; on both netlists of both levels from three random starts and all ones (`gatesim`) | `top_closure_6` |
-| Coverage | 90% lines and branches | block 99.3% and 98.9%, partition 99.4% and 98.6% | `signoff run --only coverage` |
-| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 16 of 20 (15 before case `long_solve`) | `top_closure_6`, `clean_signoff_1` (`--only mutants`) |
-| Scan shift simulation | every chain loads, captures and unloads | partition 19,182 bits, no mismatch; block 107,504 bits of 16 chains, no mismatch (final netlists of both levels) | `make scan-shift`, `top_closure_6` |
+| Top static IR drop | 0.6% of the 2% budget | VDD 0.584%, VSS 0.595% (workload); shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `release_1_0` |
+| Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `release_1_0` |
+| Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `release_1_0` |
+| Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets | `release_1_0` |
+| Top antenna probe | (own probe, `make strict-antenna`) | 12 gates over 200 on nets inside the partition, the same in its GDS alone, worst 282.3 | `top_closure_6` (open) |
+| Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.340 ns, clock slew 79.5 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF, 2.352 of 2.507 ns) | `release_1_0` |
+| Block testbench | every run passes | 15 of 15 bench items on the RTL, `gatesim` 20 of 20 on the netlists of both levels; 130 of 130 runs from random starts (seeds 4 to 16) | `release_1_0` |
+| Coverage | 90% lines and branches | block 99.34% and 98.94%, partition 99.45% and 99.04% | `release_1_0` |
+| Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 16 of 20 | `release_1_0` |
+| Scan shift simulation | every chain loads, captures and unloads | block 107,504 bits of 16 chains, no mismatch (final netlists of both levels); the partition alone 19,182 bits, no mismatch | `make scan-shift`, `release_1_0`; partition alone `top_closure_6` |
+| Memory BIST through the TAP | all 20 macros, faults found | pass; two injected faults reported at their macros | `make netlist-bist`, `release_1_0` |
 
-The figures come from the runs in `runs/index.rst`: the partition's from run `partition_eco2` (flow of commit `c4db2a0`) or, where a row names it, `partition_closure` (flow of commit `48175da`), the top's from run `top_closure_6` (flow of this commit) except where a row names another run.
-Each run record names its stage and quotes its reports. The whole sign-off
-runs are quoted in `runs/excerpts/`.
+The figures come from the runs of release 1.0 (`runs/release_1_0.rst`:
+`make signoff` of commit `e2dc0eb` and its `signoff run --release` at both
+levels) except where a row names another run. Each run record names its
+stage and quotes its reports; the whole sign-off runs are quoted in
+`runs/excerpts/`.
 
 ## Tools
 
@@ -182,11 +150,17 @@ beside the views and the netlist simulations; the own checks come last.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- Partition (`runs/partition_eco2.rst`, `runs/top_closure_6.rst`): signed
-  off. Of five whole runs on its hand-off, two failed `rtl` on files on which
-  the others passed (350 and 82 registers unmatched); the cause is not known.
-- Top (`runs/top_closure_6.rst`): its whole sign-off run ends SIGNOFF PASS
-  (30 checks), on a build made stage by stage, not from a clean checkout.
+- Both levels are signed off at release 1.0 (`runs/release_1_0.rst`). Its
+  `make signoff` ran in two invocations in one checkout, the flows in the
+  first (commit `ff05912`), the sign-off runs and checks in the second (commit
+  `e2dc0eb`); a single invocation from an empty build folder is the record's
+  last section.
+- The partition's `rtl` check is sensitive to the machine's load: of the
+  whole runs on the released layout, three failed `rtl` alone, each where the
+  check's first proof had not ended after about 35 to 40 minutes and a weaker
+  proof reported registers as different (`runs/clean_signoff_1.rst`).
+  `make signoff` gives that run eight cores and runs the top's flow beside it
+  at a lower priority; it passed so in both runs of release 1.0.
 - `test=test_clocks` judges the shift bursts of a netlist by the data that
   the last capture left in chain 0 shifting past `ring_out_data`'s flops; a
   stitch order that put those flops among equal bits would make it fail.
@@ -221,9 +195,5 @@ short:
   (at 0.6 two of the probe's pins were missed); it buffers 267 pins, a
   conservative number, and the buffers' stubs are not checked against the
   partition's own metal other than by the probe.
-- Not done: release 1.0. No `make signoff` from a clean checkout has given the
-  figures above; the first (run `clean_signoff_1`) rebuilt both levels with the
-  same databases, failed the partition's `rtl` once on a loaded machine, and
-  was stopped in the top's sign-off run by the end of its session. `make views` built the views of both levels from the hand-off
-  of run `top_closure_6` and the signed-off partition (`build/views/`), and
-  `make chains` the 16 chain descriptions.
+- `make views` builds every view of both levels from the final databases
+  (`build/views/`); no chip-level flow has read them.
