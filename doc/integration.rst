@@ -406,17 +406,15 @@ What was run
 ------------
 
 These notes describe release 1.0, commit ``e2dc0eb`` (record
-``runs/release_1_0.rst``). Its ``make signoff`` passed all 11 steps: both
-levels' whole sign-off runs ended ``SIGNOFF PASS`` (``cal_partition`` 30
-checks, ``grysbok_cal`` 31), and ``signoff run --release`` then passed at
-both levels on that build. That ``make signoff`` ran in two invocations in
-one checkout: the first, of commit ``ff05912`` with an empty build folder,
-built both levels from the sources to GDS and the views (run
-``clean_signoff_1``); the second, at ``e2dc0eb``, rebuilt no flow stage or
-view, since their inputs did not change, and ran every sign-off run,
-simulation and own check again. Every open item stands in
-``signoff/pending`` with its figure, and the state of the design is kept in
-``README.md`` and in the run table of ``runs/index.rst``.
+``runs/release_1_0.rst``). Its ``make signoff`` from a fresh clone with an
+empty build folder, in one invocation, passed all 11 steps: both levels'
+whole sign-off runs ended ``SIGNOFF PASS`` (``cal_partition`` 30 checks,
+``grysbok_cal`` 31). ``signoff run --release`` passed at both levels on the
+build of a second ``make signoff`` of the same commit in another checkout,
+whose sign-off runs read the same files (the GDS aside, which differ in time
+stamps only). Every open item stands in ``signoff/pending`` with its figure,
+and the state of the design is kept in ``README.md`` and in the run table of
+``runs/index.rst``.
 
 The released layout is that of run ``top_closure_6``: the partition after its
 second ECO round (run ``partition_eco2``), and the top rebuilt on that

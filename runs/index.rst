@@ -272,9 +272,9 @@ cell area without the macros.
      - n/a
      - 0
      - 649,969 (top)
-   * - :doc:`release_1_0` (``make signoff`` of commit ``e2dc0eb`` in the same checkout, all 11 steps pass; ``signoff run --release`` at both levels)
+   * - :doc:`release_1_0` (``make signoff`` of commit ``e2dc0eb`` from an empty build folder in one invocation, all 11 steps pass; a second checkout's build of the same commit, on which ``signoff run --release`` passed at both levels)
      - both
-     - sign-off runs, simulations and own checks on the build of clean_signoff_1; SIGNOFF PASS at both levels, release bars passed
+     - both levels to GDS (top flow 4 h 56 min), SIGNOFF PASS at both levels, own checks pass; release bars passed
      - 39,502 (partition), 36,618 (top)
      - +0.125 (partition), +0.227 (top)
      - 0

@@ -22,23 +22,16 @@ pipeline and weight merge in the spine and the trunks between them.
 **Release 1.0 is commit `e2dc0eb`** (record `runs/release_1_0.rst`). Both
 levels are signed off on it:
 
-- `make signoff` passed all 11 of its steps: `SIGNOFF PASS` for
-  `cal_partition` (30 checks) and for `grysbok_cal` (31 checks), the random
-  starts, the scan shift simulation, the chain descriptions, the four-state
-  check, memory BIST through the TAP with and without injected faults, the
-  views and the own checks;
-- `signoff run --release` then passed at both levels on that build.
-
-That `make signoff` ran in two invocations in one checkout. The first, of
-commit `ff05912` with an empty build folder (run `clean_signoff_1`), built
-both levels from the sources to GDS and the views; the end of its session
-stopped it in the own checks. The second, at `e2dc0eb`, whose changes lie
-outside every flow stage's and view's inputs, rebuilt no stage (each stage
-reruns only when its inputs' content changes) and ran every sign-off run,
-simulation and own check again. A `make signoff` of `e2dc0eb` from an empty
-build folder in one invocation was started beside it; its partition
-sign-off run passed with the same figures, and `runs/release_1_0.rst` gives
-how far it got.
+- `make signoff` of that commit from a fresh clone with an empty build
+  folder, in one invocation (6 h 20 min), passed all 11 of its steps:
+  `SIGNOFF PASS` for `cal_partition` (30 checks) and for `grysbok_cal` (31
+  checks), the random starts, the scan shift simulation, the chain
+  descriptions, the four-state check, memory BIST through the TAP with and
+  without injected faults, the views and the own checks;
+- `signoff run --release` passed at both levels on the build of a second
+  `make signoff` of the same commit in another checkout, whose sign-off runs
+  read the same files (the GDS aside, which differ in time stamps only) and
+  report the same figures.
 
 The RTL was frozen at commit `416a38d`; two changes have been made since,
 each named in its commit with its reason: the partitions' clock gates are
@@ -86,8 +79,9 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Memory BIST through the TAP | all 20 macros, faults found | pass; two injected faults reported at their macros | `make netlist-bist`, `release_1_0` |
 
 The figures come from the runs of release 1.0 (`runs/release_1_0.rst`:
-`make signoff` of commit `e2dc0eb` and its `signoff run --release` at both
-levels) except where a row names another run. Each run record names its
+`make signoff` of commit `e2dc0eb` and `signoff run --release` at both
+levels; both builds give the same figures) except where a row names another
+run. Each run record names its
 stage and quotes its reports; the whole sign-off runs are quoted in
 `runs/excerpts/`.
 
@@ -150,17 +144,15 @@ beside the views and the netlist simulations; the own checks come last.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- Both levels are signed off at release 1.0 (`runs/release_1_0.rst`). Its
-  `make signoff` ran in two invocations in one checkout, the flows in the
-  first (commit `ff05912`), the sign-off runs and checks in the second (commit
-  `e2dc0eb`); a single invocation from an empty build folder is the record's
-  last section.
+- Both levels are signed off at release 1.0 (`runs/release_1_0.rst`); the
+  `--release` runs were made on the second checkout's build of the same
+  commit, not on the one-invocation build, whose files they equal.
 - The partition's `rtl` check is sensitive to the machine's load: of the
   whole runs on the released layout, three failed `rtl` alone, each where the
   check's first proof had not ended after about 35 to 40 minutes and a weaker
   proof reported registers as different (`runs/clean_signoff_1.rst`).
   `make signoff` gives that run eight cores and runs the top's flow beside it
-  at a lower priority; it passed so in both runs of release 1.0.
+  at a lower priority; it passed so in both builds of release 1.0.
 - `test=test_clocks` judges the shift bursts of a netlist by the data that
   the last capture left in chain 0 shifting past `ring_out_data`'s flops; a
   stitch order that put those flops among equal bits would make it fail.
