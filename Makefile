@@ -124,6 +124,20 @@ $(PART_DIR)/6_final.gds: $(PART_DIR)/stamps/final
 	scripts/gds_merge.sh cal_partition $(PART_DIR)/6_final.def $@ $(PART_LEFS) -- $(PART_GDS) \
 	  2>&1 | tee $(PART_DIR)/logs/9_gds.log
 
+# Release 1.1: metal-only antenna ECO on the hand-off above, which stays as it is. Six nets are routed
+# again; the partition's sign-off run of this release reads this folder.
+PART_ECO_DIR = build/cal_partition_eco
+.PHONY: part-antenna-eco
+part-antenna-eco: $(PART_ECO_DIR)/6_final.gds
+$(PART_ECO_DIR)/stamps/eco: $(PART_DIR)/6_final.gds FORCE
+	@$(STAMP) $@ $(PART_DIR)/6_final.odb flow/cal_partition/eco_antenna.tcl flow/scripts/kit.tcl flow/scripts/eco.tcl scripts/gds_merge.sh
+$(PART_ECO_DIR)/6_final.gds: $(PART_ECO_DIR)/stamps/eco
+	@mkdir -p $(PART_ECO_DIR)/logs
+	RESULT_DIR=$(PART_ECO_DIR) START_ODB=$(PART_DIR)/6_final.odb openroad -no_init -threads $(PART_THREADS) -exit \
+	  flow/cal_partition/eco_antenna.tcl 2>&1 | tee $(PART_ECO_DIR)/logs/eco_antenna.log
+	scripts/gds_merge.sh cal_partition $(PART_ECO_DIR)/6_final.def $@ $(PART_LEFS) -- $(PART_GDS) \
+	  2>&1 | tee $(PART_ECO_DIR)/logs/gds.log
+
 # placed timing at both corners, the layout picture and the early sign-off of the placed partition
 part-timing: $(PART_DIR)/5_3_place.odb
 	@mkdir -p $(PART_DIR)/logs
