@@ -396,11 +396,41 @@ The following views are estimates:
   extraction, and the slow and fast SPEF are scaled from it, as sign-off
   scales them, rather than extracted with rule sets of their own.
 
-The LEF views carry no antenna data, so the partitions have a diode at each
-input buffer (run ``partition_route``). Where the partition's route joins
-that diode above the pin's layer, it does not protect the gate behind the pin
-from the top's wire, so the top puts a buffer beside each partition input
-pin whose wire would break the rule (run ``top_closure_6``; 267 pins).
+Antenna data on the abstracts
+-----------------------------
+
+Each signal pin of the partition's and the block's LEF abstracts carries the
+OXIDE1 antenna figures that LEF defines for a macro pin, so that a wire of the
+next level that ends on the pin can be checked. ``flow/views/pin_antenna.py``
+takes them from the routed database (release 1.1). The figures are given for
+each routing layer from the pin's layer up to TopMetal2, and each one
+describes the net at the etch step of that layer:
+
+* ANTENNAGATEAREA and ANTENNADIFFAREA on a layer are the gate area, and the
+  diffusion of drivers and antenna diodes, whose path to the pin uses no metal
+  above that layer. Cell pin shapes count as part of the path, because the
+  router lands on them. A cell's own entries apply from their layer up.
+* ANTENNAPARTIALMETALAREA and ANTENNAPARTIALCUTAREA on a layer are the area
+  of that layer's wires, vias and pin shapes that are joined to the pin at that
+  step, with overlaps counted once. Metal below the pin's layer is left to the
+  level's own check.
+
+At the block, a partition pin on a port's net adds the figures of the
+partition's own abstract from the layer at which the top's route reaches it.
+The figures
+assume the kit's rule as the technology LEF states it (cumulative metal ratio
+of 200, raised by diffusion), on top area only, since the kit has no side-area
+rule.
+
+Every partition input has a diode beside its buffer (run ``partition_route``).
+At 35 of the 182 inputs a gate joins the pin on a lower layer than its diode,
+so the abstract gives that diode only from the layer where it joins. Note that
+OpenROAD's ``check_antennas``, which the top's flow uses, takes the largest
+entry of a macro pin at every layer, so it counts each diode from the pin's
+layer and does not flag those inputs. The top therefore keeps a buffer beside
+each partition input pin whose wire would break the rule without the diode
+(run ``top_closure_6``; 267 pins), and the antenna probe with the kit's deck
+judges the result.
 
 What was run
 ------------

@@ -4,11 +4,12 @@ CHECK_JOBS ?= 2
 CHECK_ODB = openroad -python -no_init -threads 1 -exit scripts/layout_checks.py
 
 # sign-off output folders, each with layout/final.v, layout/final.odb and parasitics/CORNER.spef
-PART_SIGNOFF ?= build/signoff/cal_partition
-TOP_SIGNOFF ?= build/signoff/grysbok_cal
+# (release 1.1: the antenna ECOs' runs and databases)
+PART_SIGNOFF ?= build/signoff/cal_partition_eco
+TOP_SIGNOFF ?= build/signoff/grysbok_cal_eco
 
-PART_FINAL_ODB ?= $(PART_DIR)/6_final.odb
-TOP_FINAL_ODB ?= $(TOP_DIR)/6_final.odb
+PART_FINAL_ODB ?= $(PART_ECO_DIR)/6_final.odb
+TOP_FINAL_ODB ?= $(TOP_ECO_DIR)/6_final.odb
 CHANNEL_ODB ?= $(firstword $(wildcard $(TOP_FINAL_ODB)) $(TOP_DIR)/4_place.odb)
 
 # activity of the block's scan shift simulation, and the block's instance in it
@@ -61,15 +62,20 @@ shift-ir:
 	python3 scripts/shift_ir.py --part $(PART_SIGNOFF) --top $(TOP_SIGNOFF) --activity $(SHIFT_ACTIVITY) \
 	  --scope $(SHIFT_SCOPE) --out $(CHECK_DIR)/shift_ir --jobs $(CHECK_JOBS) 2>&1 | tee $(CHECK_DIR)/shift_ir.log
 
-# A probe, not one of the own checks: the kit's antenna deck on the top's layout with a diode counted only at
-# the layers through which it already joins the gate (about 45 minutes on one thread). signoff cannot see
-# the partitions' inputs, whose abstract has no antenna data.
-STRICT_ANTENNA_GDS ?= $(TOP_DIR)/6_final.gds
-.PHONY: strict-antenna
+# The kit's antenna deck with a diode counted only at the layers through which it already joins the gate,
+# on the layouts of both levels (about 45 minutes for the top and 10 for the partition, on one thread each).
+# signoff's check reads the technology LEF's rule, which counts a diode at every layer.
+STRICT_ANTENNA_GDS ?= $(TOP_ECO_DIR)/6_final.gds
+STRICT_ANTENNA_PART_GDS ?= $(PART_ECO_DIR)/6_final.gds
+.PHONY: strict-antenna strict-antenna-partition
 strict-antenna:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/strict_antenna.py --gds $(STRICT_ANTENNA_GDS) --top grysbok_cal --out $(CHECK_DIR)/strict_antenna \
 	  2>&1 | tee $(CHECK_DIR)/strict_antenna.log
+strict-antenna-partition:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/strict_antenna.py --gds $(STRICT_ANTENNA_PART_GDS) --top cal_partition \
+	  --out $(CHECK_DIR)/strict_antenna_partition 2>&1 | tee $(CHECK_DIR)/strict_antenna_partition.log
 
 # Each check must fail on its bad input, and for the reason given. The flat timing and shift cases use the
 # synthesized netlists and the placed partition, so they run once those exist.
@@ -97,4 +103,6 @@ own-checks-bad:
 	  --top tests/cases/checks/ir_sum_over/grysbok_cal --out $(BAD_DIR)/shift_ir_sum,shift_ir_sum,functional VDD.*OVER); \
 	$(call expect_fail,python3 scripts/strict_antenna.py --gds none --top grysbok_cal --out $(BAD_DIR)/strict_antenna \
 	  --report tests/cases/checks/strict_antenna_one_gate.lyrdb,strict_antenna,FAIL strict-antenna: 1 gates); \
+	$(call expect_fail,openroad -python -no_init -exit flow/views/pin_antenna.py --odb $(PART_FINAL_ODB) \
+	  --lef tests/cases/views/pin_antenna_extra_pin.lef --out $(BAD_DIR)/pin_antenna.lef,pin_antenna,LEF pin vec_data.128. of cal_partition is not a port); \
 	exit $$status

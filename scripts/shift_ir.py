@@ -163,7 +163,7 @@ def main():
     parser.add_argument("--part-activity", help="SAIF or VCD of the partition's own shift simulation")
     parser.add_argument("--part-scope", help="the partition's instance in that file")
     parser.add_argument("--vectorless", action="store_true", help="no activity file; never a sign-off figure")
-    parser.add_argument("--config", default="signoff/grysbok_cal.toml")
+    parser.add_argument("--config", default="signoff/grysbok_cal.design.toml")
     parser.add_argument("--levels", default="partition,top")
     parser.add_argument("--workloads", default="functional,shift",
                         help="functional takes both levels' figures from their sign-off runs; shift is solved here")
