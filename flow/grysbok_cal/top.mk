@@ -197,3 +197,40 @@ top-picture:
 	@mkdir -p $(TOP_DIR)/reports
 	RESULT_DIR=$(TOP_DIR) openroad -no_init -threads 1 -exit -python flow/grysbok_cal/picture.py $(TOP_PICTURE_ODB) \
 	  $(TOP_DIR)/reports/layout.png
+
+# Release 1.1: release 1.0's routed top above on the partition of its antenna ECO (make part-antenna-eco).
+# The partition's views come from that database, and its abstract carries every pin's antenna figures.
+TOP_ECO_DIR = build/grysbok_cal_eco
+TOP_ECO_VIEWS = $(TOP_ECO_DIR)/views/cal_partition.lef $(TOP_ECO_DIR)/views/cal_partition_slow.lib \
+                $(TOP_ECO_DIR)/views/cal_partition_fast.lib $(TOP_ECO_DIR)/views/cal_partition_typ.lib
+.PHONY: top-antenna-views top-antenna-eco
+
+top-antenna-views: $(TOP_ECO_VIEWS)
+$(TOP_ECO_DIR)/stamps/views: $(PART_ECO_DIR)/6_final.gds FORCE
+	@$(STAMP) $@ $(PART_ECO_DIR)/6_final.odb flow/grysbok_cal/partition_views.tcl flow/scripts/kit.tcl \
+	  flow/views/pin_antenna.py
+$(TOP_ECO_VIEWS) &: $(TOP_ECO_DIR)/stamps/views
+	@mkdir -p $(TOP_ECO_DIR)/logs
+	for corner in slow fast typ; do \
+	  RESULT_DIR=$(TOP_ECO_DIR) VIEW_CORNER=$$corner PARTITION_ODB=$(PART_ECO_DIR)/6_final.odb \
+	    $(TOP_RUN) flow/grysbok_cal/partition_views.tcl 2>&1 | tee $(TOP_ECO_DIR)/logs/views_$$corner.log; \
+	done
+	mv $(TOP_ECO_DIR)/views/cal_partition.lef $(TOP_ECO_DIR)/views/cal_partition_abstract.lef
+	openroad -python -no_init -exit flow/views/pin_antenna.py --odb $(PART_ECO_DIR)/6_final.odb \
+	  --lef $(TOP_ECO_DIR)/views/cal_partition_abstract.lef --out $(TOP_ECO_DIR)/views/cal_partition.lef \
+	  2>&1 | tee $(TOP_ECO_DIR)/logs/pin_antenna.log
+
+# The partition master of the routed top takes the new abstract's antenna figures in place of the share
+# that top-eco4 gave it in its session, and the router's check runs on them. The layout is merged with the
+# partition's new layout.
+top-antenna-eco: $(TOP_ECO_DIR)/6_final.gds
+$(TOP_ECO_DIR)/stamps/eco: $(TOP_DIR)/6_final.gds $(TOP_ECO_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP_DIR)/6_final.odb $(TOP_ECO_VIEWS) $(PART_ECO_DIR)/6_final.gds \
+	  flow/grysbok_cal/eco5_partition_antenna.py flow/grysbok_cal/eco5_final.tcl scripts/gds_merge.sh $(TOP_FLOW)
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_DIR)/stamps/eco
+	@mkdir -p $(TOP_ECO_DIR)/logs
+	openroad -python -no_init -exit flow/grysbok_cal/eco5_partition_antenna.py $(TOP_DIR)/6_final.odb \
+	  $(TOP_ECO_DIR)/views/cal_partition.lef $(TOP_ECO_DIR)/7_eco5.odb 2>&1 | tee $(TOP_ECO_DIR)/logs/7_eco5.log
+	RESULT_DIR=$(TOP_ECO_DIR) $(TOP_RUN) flow/grysbok_cal/eco5_final.tcl 2>&1 | tee $(TOP_ECO_DIR)/logs/8_final.log
+	scripts/gds_merge.sh grysbok_cal $(TOP_ECO_DIR)/6_final.def $@ $(PART_LEFS) $(TOP_ECO_DIR)/views/cal_partition.lef \
+	  -- $(PART_GDS) $(PART_ECO_DIR)/6_final.gds 2>&1 | tee $(TOP_ECO_DIR)/logs/8_gds.log
