@@ -283,6 +283,17 @@ cell area without the macros.
      - 0
      - 545,285 (partition), 649,969 (top)
 
+   * - :doc:`partition_antenna_eco` (release 1.1: six nets of release 1.0's partition routed again; antenna probe 12 gates to 0)
+     - cal_partition
+     - GDS, SIGNOFF PASS (31 checks, frozen: 0 cells changed, 6 nets rerouted)
+     - 39,502
+     - +0.120
+     - 0
+     - +0.052
+     - n/a (guides of its own), 0 after detailed route
+     - 0
+     - 545,285
+
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its
 session; its flow changes were taken into :doc:`top_closure`, which was
