@@ -39,6 +39,25 @@ held open in reset (the gate-level bench from random starts), and the scan
 links into the partitions pass AND gates with `scan_en` (a functional path
 into a partition's scan input, and the equivalence checks' tool rows).
 
+**Release 1.1 is under way** (open): it closes three items of release 1.0's
+list by ECOs on its databases, which `make` still builds as before.
+
+- The partition's metal-only antenna ECO (`make part-antenna-eco`, run
+  `partition_antenna_eco`) routes again the six nets on which the antenna
+  probe found 12 gates over 200, and only those: the probe now finds 0 gates
+  in the partition's layout, and the ECO's sign-off run and its run with the
+  release bars both end `SIGNOFF PASS` (31 checks, `frozen` with 0 cells
+  changed and 6 nets rerouted).
+- Both levels' LEF abstracts carry every pin's antenna figures by layer
+  (`flow/views/pin_antenna.py`), and the top's ECO stage (`make
+  top-antenna-eco`) puts the partition's figures on release 1.0's routed top
+  in place of the half share that its partition-input antenna ECO gave in
+  its session.
+- `make signoff` builds release 1.1 (release 1.0's flows, both ECOs, both
+  levels' sign-off runs with and without the release bars, the antenna probe
+  of both levels and the own checks). It has not yet run from a clean
+  checkout, and the top's ECO has not yet had its sign-off run.
+
 How the layout got there is in the run records (`runs/index.rst`): the
 partition on an outline at 53% (run `partition_closure`) with a second ECO
 round on its routed database (`partition_eco2`); the top rebuilt on the
@@ -60,7 +79,9 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Partition clock-pin slew | 150 ps at typical | 105.9 ps (320.4 ps in `partition_closure`) | `release_1_0` |
 | Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `release_1_0` |
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `release_1_0` |
-| Partition DRC, LVS, antennas | clean | clean | `release_1_0` |
+| Partition DRC, LVS, antennas | clean | clean | `release_1_0`, `partition_antenna_eco` |
+| Partition antenna probe | (own probe, `make strict-antenna-partition`) | 0 gates over 200 (12 in release 1.0, worst 282.3) | `partition_antenna_eco` |
+| Partition antenna ECO | metal only, bounds written before the run | `frozen`: 0 cells added, removed, resized or moved, 6 nets rerouted (bound 6); setup +0.120 ns, `SIGNOFF PASS` and `--release` `SIGNOFF PASS` | `partition_antenna_eco` |
 | Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `release_1_0` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
@@ -112,7 +133,7 @@ off.
     make ci                 # the test command: what CI runs on every landing
     make part-final         # partition: synthesis to GDS, ECO included (build/cal_partition/6_final.*)
     make top-final          # top on the partition's views, synthesis to GDS, timing and antenna ECOs included (build/grysbok_cal/6_final.*)
-    make signoff            # both levels from the sources to GDS, both sign-off runs and the own checks
+    make signoff            # both levels from the sources to GDS with release 1.1's ECOs, their sign-off runs, the probes and the own checks
     make views              # hand-off views of both levels into build/views/ (GDS, LEF, Liberty, Verilog, SPEF, SDC)
     make chains             # the 16 chain descriptions from the final netlists into build/chains/
     make random-starts      # the block bench on the RTL from random starts, seeds 4 to 16
@@ -120,7 +141,10 @@ off.
     make netlist-xcheck NETLIST=final   # four-state check of the control outputs after reset (Icarus)
     make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and a run with two injected faults
     make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop and both levels' sum
+    make part-antenna-eco   # release 1.1: the partition's metal-only antenna ECO (build/cal_partition_eco/6_final.*)
+    make top-antenna-eco    # release 1.1: the top on that partition, its abstract with antenna figures (build/grysbok_cal_eco/6_final.*)
     make strict-antenna     # probe: the kit's antenna deck on the top's GDS, a diode counted only below the layer (45 min)
+    make strict-antenna-partition  # the same probe on the partition's GDS (11 min)
     bash tests/run_units.sh # model tests and unit benches
 
 `make ci` runs `signoff lock`, the unit benches, `signoff run --only
@@ -130,14 +154,16 @@ and `signoff run --early` on the placed partition and on the synthesized top.
 It ends with a line `ci: N passed, N failed`, and on a clean checkout takes
 about 15 minutes.
 
-`make signoff` takes several hours and runs outside CI. Its failures are the
-next work. Build results go to `build/`, which may be a link to a cache
-folder. Stages rerun when the content of their inputs changes. The partition's
-stages run at 8 threads and the top's at 12, because results depend on the
-thread count. Steps that need nothing from each other run side by side
-(`scripts/signoff.sh`): the random starts beside the partition's flow, the
-partition's sign-off run beside the top's flow, and the top's sign-off run
-beside the views and the netlist simulations; the own checks come last.
+`make signoff` takes several hours and runs outside CI (release 1.0's took 6
+h 20 min in one invocation; release 1.1 adds both ECOs and the runs with the
+release bars). Its failures are the next work. Build results go to `build/`,
+which may be a link to a cache folder. Stages rerun when the content of their
+inputs changes. The partition's stages run at 8 threads and the top's at 12,
+because results depend on the thread count. Steps that need nothing from each
+other run side by side (`scripts/signoff.sh`): the random starts beside the
+partition's flow, the partition's sign-off runs and probe beside the top's
+flow, and the top's sign-off runs and probe beside the views and the netlist
+simulations; the own checks come last.
 
 ## Open items
 
@@ -170,22 +196,23 @@ short:
 - Mutant survivors are listed in `tb/README.rst`.
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
   false`, as at a release over 10,000 cells), see row `top_drc_extra`.
-- Found by a probe, open: the kit's antenna deck, changed so that a diode
-  counts only where it joins the gate below the layer (`make strict-antenna`,
-  45 min), reports 12 gates (6 cells) over 200 on nets inside the partition
-  (200.6 to 282.3, 10 over 220). The same deck on the partition's GDS alone
-  finds the same 12 at the same ratios, so they lie in the partition's own
-  layout and stand in all four copies; the top's report shows each once, at
-  `u_part2`. `signoff`'s antenna check, by the technology LEF's rules, passes the
-  partition; the partition's own route was not
-  changed for them. The 80 gates
-  behind the partitions' input pins that the probe found before (worst 584.8)
-  are cleared by the partition-input antenna ECO (`make top-eco4`); `signoff`
-  does not check the partitions' inputs, whose abstract has no antenna data.
-- The partition-input antenna ECO gives each partition pin half the gate area
-  that it reaches inside the partition, a share set against the probe's run
-  (at 0.6 two of the probe's pins were missed); it buffers 267 pins, a
-  conservative number, and the buffers' stubs are not checked against the
-  partition's own metal other than by the probe.
+- Antenna probe (the kit's antenna deck with a diode counted only where it
+  joins the gate below the layer, `make strict-antenna`, 45 min on the top):
+  release 1.0's top showed 12 gates over 200 inside the partition (200.6 to
+  282.3). They are five SRAM address pins' gates and one `and2` input, not
+  the cells that run `top_closure_6` named, and the partition's antenna ECO
+  of release 1.1 clears them (0 gates in the partition's layout, run
+  `partition_antenna_eco`). The probe of the top on that partition has not
+  run yet. The 80 gates behind the partitions' input pins that the probe
+  found before (worst 584.8) are cleared by the partition-input antenna ECO
+  (`make top-eco4`).
+- The partition-input antenna ECO gives each partition pin, in its session,
+  half the gate area that it reaches inside the partition, a share set
+  against the probe's run, and buffers 267 pins. Release 1.1's abstract gives
+  the real figures by layer, but OpenROAD's `check_antennas`, which the top's
+  flow and `signoff`'s antenna check run, takes a macro pin's largest entry at
+  every layer. It therefore counts each input's diode from the pin's layer,
+  and at 35 inputs that diode joins only at Metal4 or Metal5, so only the
+  probe judges those pins; the top keeps the ECO's buffers.
 - `make views` builds every view of both levels from the final databases
   (`build/views/`); no chip-level flow has read them.
