@@ -294,6 +294,17 @@ cell area without the macros.
      - 0
      - 545,285
 
+   * - :doc:`top_drc_extra` (the kit's extra DRC rule sets on the partition and on proxies of the top; the set with LU.c and LU.c1 needs an estimated 7 to 9 hours at the top)
+     - cal_partition, proxies
+     - DRC only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 where ended
+     - n/a
+
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its
 session; its flow changes were taken into :doc:`top_closure`, which was

@@ -195,7 +195,11 @@ short:
   the netlist runs need no patch.
 - Mutant survivors are listed in `tb/README.rst`.
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
-  false`, as at a release over 10,000 cells), see row `top_drc_extra`.
+  false`, as at a release over 10,000 cells), see row `top_drc_extra`. The
+  set with LU.c and LU.c1 needs an estimated 7 to 9 hours on one thread
+  there, because the spine and trunk rows' substrate-tie strips are single
+  polygons of up to 4,211 um (run `top_drc_extra`);
+  `signoff/grysbok_cal_extra.toml` runs the six sets and has not been run.
 - Antenna probe (the kit's antenna deck with a diode counted only where it
   joins the gate below the layer, `make strict-antenna`, 45 min on the top):
   release 1.0's top showed 12 gates over 200 inside the partition (200.6 to
