@@ -463,8 +463,9 @@ written by ``make views`` from that build. The block testbench runs on the RTL
 are listed in ``tb/README.rst``. The following was not run:
 
 * The kit's extra DRC rule sets on the top (``top_drc_extra``).
-* A check of the antennas at the partitions' inputs by ``signoff``, which
-  cannot see them (no antenna data in the partitions' abstract). The kit's
+* A check of the antennas at the partitions' inputs by ``signoff`` in
+  release 1.0, which could not see them (no antenna data in the partitions'
+  abstract then). The kit's
   antenna deck, changed so that a diode counts only where it joins the gate
   below the layer (``make strict-antenna``), was run on the top's GDS: before
   the partition-input antenna ECO it found 92 gates inside the partitions
@@ -472,6 +473,11 @@ are listed in ``tb/README.rst``. The following was not run:
   the partition (worst 282.3), which the same deck finds in the partition's
   GDS alone, so that they stand in all four copies; the partition's route was
   not changed for them.
+* For release 1.1, whose ECOs ``make signoff`` now builds: the partition's
+  antenna ECO has had its sign-off runs with and without the release bars
+  (both ``SIGNOFF PASS``, run ``partition_antenna_eco``) and the probe finds 0
+  gates in its layout. The top's ECO, its sign-off runs, the probe of the
+  top and a ``make signoff`` from a clean checkout have not run.
 * A check of the views against the chip: ``make views`` wrote every view of
   both levels from the released build, and no chip-level flow has read them.
 * Chip-level timing and IR analysis with the block's views, which belong to

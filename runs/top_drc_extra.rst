@@ -2,7 +2,8 @@ Extra DRC rule sets at the top
 ==============================
 
 Run ``top_drc_extra`` measured the kit's extra rule sets
-(``sg13g2_maximal.drc``) on the partition and on proxies of the top, to find
+(``sg13g2_maximal.drc``) on the partition and on proxies of the top (built and
+counted by scripts outside the flow, not committed), to find
 which set had not ended in run :doc:`top_final` (3.7 hours on one thread, with
 an empty log) and why. ``signoff`` cuts that deck into six sets when it has
 three cores or more and runs each in flat mode on one thread. The sets were
