@@ -91,7 +91,7 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `release_1_0` |
 | Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `release_1_0` |
 | Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets | `release_1_0` |
-| Top antenna probe | (own probe, `make strict-antenna`) | 12 gates over 200 on nets inside the partition, the same in its GDS alone, worst 282.3 | `top_closure_6` (open) |
+| Top antenna probe | (own probe, `make strict-antenna`) | release 1.0: 12 gates over 200 on nets inside the partition, worst 282.3, the same in its GDS alone, where release 1.1's partition ECO finds 0; release 1.1's top not yet probed | `top_closure_6`, `partition_antenna_eco` (open) |
 | Top clocks and electrical | port skew 0.5 ns, clock slew 150 ps, Liberty and SDC limits | port skew 0.340 ns, clock slew 79.5 ps, 0 slew and 0 capacitance pins over (worst 272.5 of 300 fF, 2.352 of 2.507 ns) | `release_1_0` |
 | Block testbench | every run passes | 15 of 15 bench items on the RTL, `gatesim` 20 of 20 on the netlists of both levels; 130 of 130 runs from random starts (seeds 4 to 16) | `release_1_0` |
 | Coverage | 90% lines and branches | block 99.34% and 98.94%, partition 99.45% and 99.04% | `release_1_0` |
