@@ -3,7 +3,7 @@ Partition antenna ECO
 
 Run ``partition_antenna_eco``: ``make part-antenna-eco`` on release 1.0's routed
 partition (``build/cal_partition/6_final.odb``, rebuilt by ``make part-final``
-from commit ``707f663``, whose partition flow is release 1.0's), then its
+from an empty build folder, with release 1.0's partition flow), then its
 sign-off run ``signoff run signoff/cal_partition_eco.toml -j 8 --out
 build/signoff/cal_partition_eco``.
 
