@@ -294,7 +294,7 @@ cell area without the macros.
      - 0
      - 545,285
 
-   * - :doc:`top_drc_extra` (the kit's extra DRC rule sets on the partition and on proxies of the top; the set with LU.c and LU.c1 needs an estimated 7 to 9 hours at the top)
+   * - :doc:`top_drc_extra` (the kit's extra DRC rule sets on the partition and on proxies of the top; the set with LU.c and LU.c1 needs an estimated 10 to 14 hours at the top)
      - cal_partition, proxies
      - DRC only
      - n/a

@@ -1,9 +1,6 @@
 include = "signoff/grysbok_cal.limits.toml"
 name = "grysbok_cal"
 design = "design.json"
-# The top is four partitions and their SRAMs flat: the decks and the flat timing take longer than the
-# command's default time-outs allow a block.
-patience = 3
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

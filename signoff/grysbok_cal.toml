@@ -1,5 +1,9 @@
 include = "signoff/grysbok_cal.design.toml"
 
+# The top is four partitions and their SRAMs flat: the decks and the flat timing take longer than the
+# command's default time-outs allow a block.
+patience = 3
+
 # The kit's extra DRC rule sets are left out at the top, as a release leaves them out over 10,000 cells
 # (the top has about 28,700). In the top's first whole run five of the six extra sets ended with 0 errors and
 # the sixth had not ended after 3.7 hours on one thread (runs/top_final).

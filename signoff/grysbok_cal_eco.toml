@@ -1,5 +1,9 @@
 include = "signoff/grysbok_cal.design.toml"
 
+# The top is four partitions and their SRAMs flat: the decks and the flat timing take longer than the
+# command's default time-outs allow a block.
+patience = 3
+
 # Release 1.1: release 1.0's routed top on the partition of the antenna ECO, whose abstract carries every
 # pin's antenna figures (make top-antenna-eco)
 

@@ -2,8 +2,9 @@ include = "signoff/grysbok_cal.design.toml"
 
 # Release 1.1's top with the kit's extra DRC rule sets, which signoff/grysbok_cal_eco.toml leaves out. Run it
 # with --only drc, -j 3 or more (fewer cores run the extra rules as one deck) and an --out of its own, since the
-# name is the top's. The set with LU.c and LU.c1 is the longest, an estimated 7 to 9 hours on one thread
-# (runs/top_drc_extra), against the 9 hours that patience = 3 gives each deck run.
+# name is the top's. The set with LU.c and LU.c1 is the longest, an estimated 10 to 14 hours on one thread
+# (runs/top_drc_extra), which only patience = 5 allows each deck run.
+patience = 5
 [decks]
 extra_rules = true
 

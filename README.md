@@ -196,7 +196,7 @@ short:
 - Mutant survivors are listed in `tb/README.rst`.
 - Skipped: the kit's extra DRC rule sets at the top (`decks.extra_rules =
   false`, as at a release over 10,000 cells), see row `top_drc_extra`. The
-  set with LU.c and LU.c1 needs an estimated 7 to 9 hours on one thread
+  set with LU.c and LU.c1 needs an estimated 10 to 14 hours on one thread
   there, because the spine and trunk rows' substrate-tie strips are single
   polygons of up to 4,211 um (run `top_drc_extra`);
   `signoff/grysbok_cal_extra.toml` runs the six sets and has not been run.
