@@ -11,8 +11,8 @@ source constraints/grysbok_cal/ports.sdc
 source constraints/grysbok_cal/crossings.sdc
 source constraints/grysbok_cal/resets.sdc
 
-# Every sign-off mode holds scan_en by case analysis, so its paths are timed in none of them, and the flow
-# only buffers the net for slew and load.
+# scan_en changes only while the tester holds clk_core, which the capture mode describes. Its paths are timed
+# and repaired there, and here the net is only buffered for slew and load.
 set_false_path -from [get_ports scan_en]
 
 # Chains pass through the ring and TAP flops, which shift on the top's shift clock through their muxes.
