@@ -38,6 +38,11 @@ output_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# power over the first integration of the workload run, with every correlator running
+[power]
+from_ns = "integration_start_ns"
+to_ns = "integration_end_ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

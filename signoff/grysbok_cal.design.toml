@@ -88,9 +88,12 @@ reason = "held words, taken under the enable that the synchronised toggle of the
 # an AND gate with scan_en (cal_scan_link); with scan_en held at 0 the path is gone, and the entry that named
 # it matched nothing in runs/top_closure_2, so it is removed.
 
-# Three taps a rail on each of the north and south edges, where the chip grid lands on the TopMetal2 mesh
-# (written by the power grid stage to build/grysbok_cal/power_sources.txt).
+# Power over the first integration of the workload run, with every correlator running (the bench prints the
+# window's ends). Three taps a rail on each of the north and south edges, where the chip grid lands on the
+# TopMetal2 mesh (written by the power grid stage to build/grysbok_cal/power_sources.txt).
 [power]
+from_ns = "integration_start_ns"
+to_ns = "integration_end_ns"
 sources.VDD = [["TopMetal2", 587.88, 2.50], ["TopMetal2", 587.88, 2794.70],
                ["TopMetal2", 2100.00, 2.50], ["TopMetal2", 2100.00, 2794.70],
                ["TopMetal2", 3438.48, 2.50], ["TopMetal2", 3438.48, 2794.70]]
