@@ -4,6 +4,8 @@ module scan_tb;
 
   localparam int HALF_PERIOD = 4340;
   localparam int DRIVE_DELAY = 5000;
+  localparam int SCAN_EN_DELAY = 1000;
+  localparam int SCAN_EN_WINDOW = 2000;
   localparam int OP_IDLE = 1;
   localparam int OP_SHIFT = 2;
   localparam int OP_CAPTURE = 3;
@@ -13,6 +15,8 @@ module scan_tb;
   localparam int PRINT_LIMIT = 200;
 
   logic        clk_core = 1'b0;
+  logic        hold_clock = 1'b0;
+  bit          free_clock;
   logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic        reset_n = 1'b1;
@@ -28,10 +32,10 @@ module scan_tb;
     .scan_out  (scan_out)
   );
 
-  // clk_core at 115.2 MHz
+  // clk_core at 115.2 MHz, with a rising edge left out while the tester holds it
   initial
     forever begin
-      #HALF_PERIOD clk_core = 1'b1;
+      #HALF_PERIOD if (!hold_clock) clk_core = 1'b1;
       #HALF_PERIOD clk_core = 1'b0;
     end
 
@@ -40,6 +44,36 @@ module scan_tb;
     repeat (count) @(posedge clk_core);
     #DRIVE_DELAY;
   endtask
+
+  // scan_en changes only while clk_core is held: the next rising edge is left out, and scan_en changes
+  // SCAN_EN_DELAY after its time (+free_clock keeps the clock running, a bad tester for the protocol check)
+  task automatic set_scan_en(input logic value);
+    if (scan_en === value)
+      return;
+    hold_clock = !free_clock;
+    #(2 * HALF_PERIOD - DRIVE_DELAY + SCAN_EN_DELAY);
+    scan_en = value;
+    hold_clock = 1'b0;
+  endtask
+
+  // Capture times scan_en with its change a period after the last rising edge and at most SCAN_EN_WINDOW
+  // after the time of the edge left out, so the next edge comes at least a period less the window later.
+  longint last_rise = -1_000_000;
+  longint last_change = -1_000_000;
+
+  always @(posedge clk_core) begin
+    if ($time - last_change < 2 * HALF_PERIOD - SCAN_EN_WINDOW)
+      $fatal(1, "SCAN PROTOCOL: rising edge of clk_core %0d ps after scan_en changed", $time - last_change);
+    last_rise = $time;
+  end
+
+  // the event at time zero is the initial value
+  always @(scan_en)
+    if ($time > 0) begin
+      if ($time - last_rise < 2 * HALF_PERIOD)
+        $fatal(1, "SCAN PROTOCOL: scan_en changed %0d ps after a rising edge of clk_core", $time - last_rise);
+      last_change = $time;
+    end
 
   initial begin
     string  program_file;
@@ -65,6 +99,7 @@ module scan_tb;
       activity_file = "";
     if (!$value$plusargs("phase_start=%d", phase_start))
       phase_start = -1;
+    free_clock = $test$plusargs("free_clock");
     handle = $fopen(program_file, "r");
     if (handle == 0)
       $fatal(1, "cannot open %s", program_file);
@@ -86,7 +121,7 @@ module scan_tb;
         $fatal(1, "program line %0d: %0d fields", op_index + 1, fields);
       case (op)
         OP_IDLE, OP_CAPTURE: begin
-          scan_en = 1'b0;
+          set_scan_en(1'b0);
           scan_in = '0;
           cycles(int'(first));
           in_burst = 1'b0;
@@ -108,7 +143,7 @@ module scan_tb;
           if (!in_burst && phase_start >= 0)
             u_harness.deposit_phase(phase_start);
           scan_in = first;
-          scan_en = 1'b1;
+          set_scan_en(1'b1);
           cycles(5);
           in_burst = 1'b1;
         end
