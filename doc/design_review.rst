@@ -216,12 +216,12 @@ Limits, errors and mode changes
        after March C-, so all determinants stayed below the floor until
        reset.
      - serious
-     - A start is accepted only while all partitions are idle, the memory
-       enables are low in the cycle before and after each change of
+     - A start is taken at once and each partition enters BIST once it is
+       idle, after the work that it has in hand, the memory enables are low in the cycle before and after each change of
        ``BIST_EN``, and after BIST or an aborting ``trst_n`` all subbands
        restart from identity with a fresh integration.
-     - ``test=bist`` (request during an integration refused until idle, then
-       traffic with the weights checked against the model)
+     - ``test=bist`` (start during an integration, taken by each partition
+       once idle, then traffic with the weights checked against the model)
      - passed
    * - L6
      - The first-round overwrite of O1, found again.

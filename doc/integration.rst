@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Grysbok-CAL is delivered as one hardened block, ``grysbok_cal``, of
-4,122.72 x 2,751.84 um. It contains four placements of the hardened partition
+4,211.04 x 2,797.20 um. It contains four placements of the hardened partition
 ``cal_partition`` with their 20 SRAM macros, and the top's own logic in two
 trunks between the partition columns and a spine between the rows. On the
 chip it sits between the filterbank to the north, the beamformer to the west

@@ -152,7 +152,8 @@ Inversion latency
 ``INV_CYCLES`` holds the largest number of clock cycles, over the updates of
 the last solve, from the edge at which the last term of ``G_p`` is registered
 into the accumulator to the edge at which the last component of the candidate
-``J_p`` is registered. The limit is 28.
+``J_p`` is registered. The limit is 28. After a solve in which no update formed
+a candidate, because every element failed at the determinant, it reads 0.
 
 Range of use
 ------------

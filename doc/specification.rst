@@ -130,11 +130,14 @@ sends no weight, so the beamformer keeps its last good set.
 Recalibration interval
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The interval between two weight sets of a partition is the wait for
-``vec_sof`` (at most one frame), the integration (``64 R S`` cycles) and the
-solve. The solve takes up to ``16 * MAX_ITER * 8`` element updates, each made of
-the term accumulation for seven elements and the inversion, plus the block
-scaling reads and the weight beats of all subbands. At the reset value of
+The interval between two weight sets of a partition is the wait for ``vec_sof``
+(at most one frame), the integration (``64 R S`` cycles) and the solve. The
+solve takes up to ``16 * MAX_ITER * 8`` element updates, each made of the term
+accumulation for seven elements and the inversion, plus the block scaling reads
+and the weight beats of all subbands. An element update takes 175 cycles (a
+3-cycle lead-in, seven terms of 20 cycles and the 32-cycle inversion), and the
+block scaling of a subband 32 cycles, as the solver's unit bench (``solver`` in
+``tests/run_units.sh``) measures and prints them. At the reset value of
 ``MAX_ITER`` the solve is much longer than a one-round integration, so the
 inversion latency sets the interval, and the solver's complex multipliers and
 reciprocal are pipelined to that latency limit rather than to a shorter one.
@@ -184,9 +187,11 @@ writes port A. The solver reads port B only while the correlator is stopped.
 Read data is registered in flops beside the macro pins with no logic ahead of
 them. BIST uses the macros' BIST ports, and the BIST engine holds the memory
 enables low in the cycle before and after each change of ``BIST_EN``, as the
-macro datasheet requires. While ``scan_en`` is high, the wrappers hold all
-memory enables and ``BIST_EN`` low, so that shifting neither writes a macro nor
-changes ``BIST_EN`` with an enable high.
+macro datasheet requires. The wrappers pass the memory enables and
+``BIST_EN`` straight from the partition's registers, which are not gated with
+``scan_en``. Those registers carry chain data while the partition clocks pulse
+in shift, so a shift can write the macros and change ``BIST_EN`` with an enable
+high, against that rule. The macro contents are undefined after scan.
 
 The timing below is read from the kit's slow Liberty (1.08 V, 125 C). The
 middle column is the table value at 0.107 ns slews and a 10 fF load.
@@ -261,9 +266,13 @@ Each clock domain has its own active-low reset pin (``rst_core_n``,
 ``rst_ring_n``, ``trst_n``), asserted asynchronously and released through a
 ``cal_reset_sync`` synchronizer in its domain. Each partition receives the
 released core reset through a pipeline register in the top, placed beside the
-partition's ``rst_n`` pin. The core side of the register bridge is released from
-the same pipeline register, so that a register request does not reach a
-partition that is still in reset.
+partition's ``rst_n`` pin. The core side of the register bridge takes the
+synchronized core reset itself, so it is released one ``clk_core`` edge before
+the partitions. A register request still does not reach a partition in reset.
+The core reset sets the bridge's ring-reset flag, so no request is accepted in
+the first cycle after the release, and an accepted request passes one more
+register before it drives the partition's ``csr_req``. The earliest request
+therefore arrives one edge after the partition's ``rst_n`` has risen.
 
 A domain that must act on another domain's reset sees it through a two-flop
 synchronizer in its own clock. At the register bridge this is a flag that the
@@ -698,9 +707,9 @@ observation operations, and section 4, Optional BST instructions for debug).
 The instruction codes and data registers are given in ``interface.rst``.
 
 The BIST sequencer in the top starts each partition's engine, which runs March
-C- over its five macros at 115.2 MHz. A start is accepted only while all
-partitions are idle (no integration or solve running, and all weight beats
-sent). After BIST, or a ``trst_n`` that aborts it, all subbands restart from
+C- over its five macros at 115.2 MHz. A start is taken at once, and each
+partition enters BIST once it is idle, after the integration, solve and weight
+beats that it has in hand. After BIST, or a ``trst_n`` that aborts it, all subbands restart from
 identity and the next integration starts afresh.
 
 Status

@@ -107,6 +107,38 @@ module cal_solver_tb;
     end
   end
 
+  // lengths of an element update (lead, terms and inversion) and of a subband's block scaling, sampled at
+  // the falling edge, where the solver's state is settled
+  localparam logic [3:0] SCAN = 4'd1;
+  localparam logic [3:0] LEAD = 4'd3;
+  localparam logic [3:0] TERMS = 4'd4;
+  localparam logic [3:0] INVERT = 4'd5;
+  int update_cycles = 0;
+  int scaling_cycles = 0;
+  int update_least = 1 << 30;
+  int update_most = 0;
+  int scaling_least = 1 << 30;
+  int scaling_most = 0;
+  logic [3:0] state_before = '0;
+
+  always @(negedge clk) begin
+    if (state_before == INVERT && dut.state != INVERT) begin
+      update_least = (update_cycles < update_least) ? update_cycles : update_least;
+      update_most = (update_cycles > update_most) ? update_cycles : update_most;
+      update_cycles = 0;
+    end
+    if (dut.state inside {LEAD, TERMS, INVERT})
+      update_cycles++;
+    if (state_before == SCAN && dut.state != SCAN) begin
+      scaling_least = (scaling_cycles < scaling_least) ? scaling_cycles : scaling_least;
+      scaling_most = (scaling_cycles > scaling_most) ? scaling_cycles : scaling_most;
+      scaling_cycles = 0;
+    end
+    if (dut.state == SCAN)
+      scaling_cycles++;
+    state_before = dut.state;
+  end
+
   initial begin
     automatic int cycles;
     $readmemh("tests/cases/solver_case.hex", case_data);
@@ -182,6 +214,8 @@ module cal_solver_tb;
       end
     end
 
+    $display("element update %0d to %0d cycles, block scaling %0d to %0d cycles a subband", update_least,
+             update_most, scaling_least, scaling_most);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
