@@ -9,7 +9,10 @@ set_case_analysis 1 [get_ports {rst_core_n rst_ring_n trst_n}]
 source constraints/grysbok_cal/derates.sdc
 source constraints/grysbok_cal/ports.sdc
 
-# scan_en is timed as data. The tester changes it only while it holds clk_core, within 2.0 ns after the time
-# of a rising edge that it leaves out, so the change meets the next edge for setup. Its hold check at the
-# rising-edge flops and gates moves back to the edge one period before the change, the last one that came.
-set_multicycle_path -hold 1 -from [get_ports scan_en] -rise_to [all_clocks]
+# scan_en is timed as data. The tester changes it only while it holds clk_core low: it leaves out two rising
+# edges and changes scan_en within 2.0 ns after the time of the first, so the change has two periods to the
+# next edge. Its hold check moves back to the last edge that came, a period before the first left out, or
+# for the tdo flops to the falling edge that followed it.
+set_multicycle_path -setup 2 -from [get_ports scan_en]
+set_multicycle_path -hold 2 -from [get_ports scan_en] -rise_to [all_clocks]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [all_clocks]

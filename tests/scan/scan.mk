@@ -61,7 +61,8 @@ scan-shift-case: $(SCAN_CASE_DIR)/forward/netlist.v
 	  $(SCAN_CASE_DIR)/forward/partition_chains.tsv $< -- $(SCAN_PLUSARGS)
 
 # Each bad chain must end in scan_out mismatches (exit 3), not in a build or parse failure, and a tester that
-# changes scan_en with clk_core running must stop the simulation on the protocol check.
+# changes scan_en with clk_core running, or holds it for one edge only, must stop the simulation on the protocol
+# check.
 scan-shift-bad: $(SCAN_CASE_DIR)/forward/netlist.v $(SCAN_CASE_DIR)/reversed/netlist.v
 	status=0; $(SCAN_RUN) $(SCAN_DIR)/case_reversed scan_case_top clk_core $(SCAN_CASE_DIR)/reversed/top_chains.tsv \
 	  $(SCAN_CASE_DIR)/reversed/partition_chains.tsv $(SCAN_CASE_DIR)/reversed/netlist.v || status=$$?; \
@@ -75,4 +76,9 @@ scan-shift-bad: $(SCAN_CASE_DIR)/forward/netlist.v $(SCAN_CASE_DIR)/reversed/net
 	  -- $$(cat tests/cases/scan/free_clock.args) || status=$$?; \
 	if [ $$status -ne 1 ] || ! grep -q "SCAN PROTOCOL: scan_en changed" $(SCAN_DIR)/case_free_clock/sim.log; then \
 	  echo "scan: a scan_en change with clk_core running was not caught (exit $$status)"; exit 1; fi
-	@echo "scan: the three bad inputs fail as they must"
+	status=0; $(SCAN_RUN) $(SCAN_DIR)/case_short_hold scan_case_top clk_core $(SCAN_CASE_DIR)/forward/top_chains.tsv \
+	  $(SCAN_CASE_DIR)/forward/partition_chains.tsv $(SCAN_CASE_DIR)/forward/netlist.v \
+	  -- $$(cat tests/cases/scan/short_hold.args) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "SCAN PROTOCOL: rising edge" $(SCAN_DIR)/case_short_hold/sim.log; then \
+	  echo "scan: a clock held for one edge only was not caught (exit $$status)"; exit 1; fi
+	@echo "scan: the four bad inputs fail as they must"

@@ -17,6 +17,7 @@ module scan_tb;
   logic        clk_core = 1'b0;
   logic        hold_clock = 1'b0;
   bit          free_clock;
+  bit          short_hold;
   logic        test_mode = 1'b1;
   logic        scan_en = 1'b0;
   logic        reset_n = 1'b1;
@@ -45,24 +46,28 @@ module scan_tb;
     #DRIVE_DELAY;
   endtask
 
-  // scan_en changes only while clk_core is held: the next rising edge is left out, and scan_en changes
-  // SCAN_EN_DELAY after its time (+free_clock keeps the clock running, a bad tester for the protocol check)
+  // scan_en changes only while clk_core is held: the next two rising edges are left out, and scan_en changes
+  // SCAN_EN_DELAY after the time of the first (bad testers for the protocol check: +free_clock keeps the
+  // clock running, +short_hold leaves out one edge only)
   task automatic set_scan_en(input logic value);
     if (scan_en === value)
       return;
     hold_clock = !free_clock;
     #(2 * HALF_PERIOD - DRIVE_DELAY + SCAN_EN_DELAY);
     scan_en = value;
+    if (!short_hold)
+      #(2 * HALF_PERIOD);
     hold_clock = 1'b0;
   endtask
 
   // Capture times scan_en with its change a period after the last rising edge and at most SCAN_EN_WINDOW
-  // after the time of the edge left out, so the next edge comes at least a period less the window later.
+  // after the time of the first edge left out, so the next edge comes at least two periods less the window
+  // later.
   longint last_rise = -1_000_000;
   longint last_change = -1_000_000;
 
   always @(posedge clk_core) begin
-    if ($time - last_change < 2 * HALF_PERIOD - SCAN_EN_WINDOW)
+    if ($time - last_change < 4 * HALF_PERIOD - SCAN_EN_WINDOW)
       $fatal(1, "SCAN PROTOCOL: rising edge of clk_core %0d ps after scan_en changed", $time - last_change);
     last_rise = $time;
   end
@@ -100,6 +105,7 @@ module scan_tb;
     if (!$value$plusargs("phase_start=%d", phase_start))
       phase_start = -1;
     free_clock = $test$plusargs("free_clock");
+    short_hold = $test$plusargs("short_hold");
     handle = $fopen(program_file, "r");
     if (handle == 0)
       $fatal(1, "cannot open %s", program_file);
