@@ -15,26 +15,30 @@ Chains of the final netlists
 ``make chains`` writes the descriptions to ``build/chains`` from
 ``build/grysbok_cal/6_final.v`` and ``build/cal_partition/6_final.v``, which the
 flow writes together with the final databases. The table gives the result for
-the current final netlists.
+the released netlists (run ``release_1_0``). The current flows stitch the same
+flops in the same order.
 
 =============================== ====================================================
 Item                            Result
 =============================== ====================================================
 Chains                          16, ``scan_in[i]`` to ``scan_out[i]``
-Length                          1,117 flops (chains 0 to 12), 1,116 (chains 13 to 15)
+Length                          1,114 flops (chains 0, 1, 2, 4, 5, 6, 8, 9, 10 and 12),
+                                1,113 (chains 3, 7, 11, 13 and 14), 1,112 (chain 15)
 Top segment                     328 flops (chains 0 to 12), 327 (chains 13 to 15)
-Partition segment               789 flops
-Flops in chains                 17,869 (5,245 in the top, 3,156 in each partition)
+Partition segment               786 flops (segments 0 to 2), 785 (segment 3)
+Flops in chains                 17,817 (5,245 in the top, 3,143 in each partition)
 Crossings                       16, one per chain, from group ``top`` to ``p0`` .. ``p3``
 Falling-edge flops              2, positions 0 and 1 of chain 0 (the TAP's ``tdo`` and ``tdo_oe`` flops)
 Inverted links                  none
 Flops in no chain               the five phase flops of the shift clock generator
 =============================== ====================================================
 
-Of the 8,437 links that the generator follows, 402 pass through buffers
-inserted after stitching, most of them hold buffers. The order of the flops
-is the same as in the chains written when they were stitched at placement,
-which the generator checks.
+The generator follows 8,424 links, one into each flop of the top and of the
+partition netlist and 36 at the ports and at the partition's edge. Some pass
+through buffers inserted after stitching, most of them hold buffers, and
+``chains.log`` gives their number. The order of the flops is the same as in
+the chains written when they were stitched at placement, which the generator
+checks.
 
 Description files
 -----------------
@@ -118,12 +122,20 @@ cycle 5, so that it is a whole number of rounds. When ``scan_en`` falls, every
 group takes every following edge, which is capture. A capture is one or more
 cycles of ``clk_core`` at the functional period of 8.680 ns.
 
+``scan_en`` changes only while the tester holds ``clk_core`` low. After the
+rising edge of cycle 5 of the last round, or of the last capture cycle, the
+tester leaves out the next two rising edges and changes ``scan_en`` within
+2.0 ns after the time of the first. The clock resumes one period after the
+second with the first capture edge, or with cycle 1 of the first round. Each
+change of ``scan_en`` therefore adds two periods to a pattern.
+
 ``scan_in`` changes once per round and ``scan_out`` is strobed once per round.
-Loading a pattern takes as many rounds as the longest chain, 1,117 rounds or
-5,585 cycles of ``clk_core``. The bit applied in round ``j`` of an ``L``-round
+Loading a pattern takes as many rounds as the longest chain, 1,114 rounds or
+5,570 cycles of ``clk_core``. The bit applied in round ``j`` of an ``L``-round
 load ends at position ``L − j`` of a chain, so the first bit goes to the flop
 next to ``scan_out``. A chain of ``N < L`` flops therefore takes ``L − N``
-leading bits that fall out, and the shorter chains 13 to 15 take one. Where a
+leading bits that fall out, so chains 3, 7, 11, 13 and 14 take one and chain
+15 takes two. Where a
 flop's ``inverted`` column is 1, the tester applies the complement.
 
 Unloading overlaps the next load. Before the first round, ``scan_out[i]`` shows
@@ -151,23 +163,28 @@ and shift chain 0 by one bit against the others.
 settles at most 11.3 ns later. All 16 are strobed together late in cycle 5,
 before the rising edge of the next round's cycle 1.
 
-``scan_en`` changes in the low phase of ``clk_core``, after the top group's
-rising-edge flops have taken the edge of cycle 5 (or of the last capture
-cycle), and early enough to settle at the phase counter and the gates, which
-take the next edge about 0.8 ns and 1.8 ns after the pin. The ``tdo`` and
-``tdo_oe`` flops, positions 0 and 1 of chain 0, see their falling edge only
-about 8.5 ns after the rising edge, after such a change. At the end of a burst
-they therefore take their functional input instead of the last shifted bit,
-and at the start of a burst ``scan_in`` instead of the captured value. The
-window between their falling edge and the phase counter's next edge is under
-1 ns at the pins, less than the skew of the ``scan_en`` network, so patterns
-mask these two positions in every load and unload.
+The capture mode times this protocol at both corners. A change of ``scan_en``
+must reach every scan enable, the phase counter, the five shift clock gates and
+the partitions' ``scan_en`` pins before the next edge at the slow corner, and
+must not reach them before the last edge that came, or the falling edge after it
+at the ``tdo`` and ``tdo_oe`` flops, at the fast corner. Inside a partition the
+network takes up to 4.53 ns from the pin to the farthest of its 3,143 scan
+enables at the slow corner, and the partition's capture mode leaves 9.120 ns of
+setup and 9.090 ns of hold slack on these paths (run
+``peak_power_scan_enable``). At the top, the window of two edges was set on the
+globally routed top with estimated parasitics, where the worst path had 5.98 ns
+of setup and 4.97 ns of hold slack (the same run). The final top's figures have
+not yet been measured. Because the change comes a full period after the last
+edge, the ``tdo`` and ``tdo_oe`` flops take their last falling edge before it,
+and no position of chain 0 is lost.
 
 The shift simulation (``make scan-shift``) checks every chain of the final
 netlists with this protocol, without cell delays. It changes ``scan_in`` and
-``scan_en`` and strobes ``scan_out`` 5.0 ns after the rising edge of cycle 5,
-where the falling edge has already passed, so it does not show the loss at
-``tdo`` and ``tdo_oe``.
+strobes ``scan_out`` 5.0 ns after the rising edge of cycle 5, and changes
+``scan_en`` 1.0 ns after the time of the first edge left out. An assertion
+stops the run when ``scan_en`` changes less than a period after a rising edge
+of ``clk_core``, or when an edge follows a change by less than two periods less
+the 2.0 ns window.
 
 Checks of the generator
 -----------------------

@@ -304,6 +304,16 @@ cell area without the macros.
      - n/a
      - 0 where ended
      - n/a
+   * - :doc:`peak_power_scan_enable` (power and IR over the first integration, scan_en timed in capture under a held clock; partition 26.114 mW, drop 0.067%; top not yet signed off)
+     - cal_partition
+     - GDS, SIGNOFF PASS (30 checks)
+     - 39,502
+     - +0.120
+     - 0
+     - +0.052
+     - n/a
+     - 0
+     - 545,285
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

@@ -7,15 +7,16 @@ cal_partition,bench_vector_step_cycles,57
 cal_partition,cell_area_um2,545285
 cal_partition,core_area_um2,2.31715e+06
 cal_partition,die_area_um2,2.34101e+06
-cal_partition,excepted_endpoints,0
-cal_partition,exceptions,9
-cal_partition,hold_slack_ns,0.051762
+cal_partition,excepted_endpoints,6286
+cal_partition,exceptions,10
+cal_partition,hold_slack_ns,0.051829
+cal_partition,multicycles,4
 cal_partition,period_ns,8.68
-cal_partition,power_mw,28.6671
-cal_partition,setup_slack_ns,0.12489
+cal_partition,power_mw,26.114
+cal_partition,setup_slack_ns,0.12032
 cal_partition,synth_cells,32018
-cal_partition,timed_endpoints,30894
-cal_partition,wire_length_um,2.36404e+06
+cal_partition,timed_endpoints,34037
+cal_partition,wire_length_um,2.3639e+06
 grysbok_cal,bench_correlator_lanes,2
 grysbok_cal,bench_integration_end_ns,70706
 grysbok_cal,bench_integration_start_ns,7386

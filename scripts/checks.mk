@@ -16,13 +16,29 @@ CHANNEL_ODB ?= $(firstword $(wildcard $(TOP_FINAL_ODB)) $(TOP_DIR)/4_place.odb)
 SHIFT_ACTIVITY ?= build/scan/grysbok_cal_shift.saif
 SHIFT_SCOPE ?= scan_tb/u_harness/u_dut
 
-OWN_CHECKS = flat-timing partition-shape channel-widths hold-buffers shift-ir
+OWN_CHECKS = flat-timing partition-shape channel-widths hold-buffers shift-ir scan-enable-timing
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS)
 
 # every check runs, and the target fails if any of them does
 own-checks:
 	@status=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# scan_en from its pin in the capture mode of each level, setup at the slow and hold at the fast corner, on the
+# sign-off runs' parasitics: endpoints, worst slack and the spread of its arrival, for the scan hand-off
+SCAN_ENABLE_DIR = $(CHECK_DIR)/scan_enable
+scan_enable = SCAN_ENABLE_CORNER=$(3) SCAN_ENABLE_LEVEL=$(1) SCAN_ENABLE_ODB=$(2) \
+  SCAN_ENABLE_SPEF=$$(ls $(4)/parasitics/$(3)_*.spef | head -1) SCAN_ENABLE_SDC=constraints/$(1)/capture.sdc \
+  SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$(1)_$(3) $(5) openroad -no_init -threads 4 -exit scripts/scan_enable_timing.tcl \
+  > $(SCAN_ENABLE_DIR)/$(1)_$(3).log 2>&1 && python3 scripts/scan_enable_timing.py $(SCAN_ENABLE_DIR)/$(1)_$(3).end $(1) $(3)
+
+scan-enable-timing:
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@status=0; for corner in slow fast; do \
+	  $(call scan_enable,cal_partition,$(PART_FINAL_ODB),$${corner},$(PART_SIGNOFF),) || status=1; \
+	  $(call scan_enable,grysbok_cal,$(TOP_FINAL_ODB),$${corner},$(TOP_SIGNOFF),PARTITION_LIB_DIR=$(TOP_ECO_DIR)/views) \
+	    || status=1; \
+	done; exit $$status
 
 # Setup at the slow corner and hold at the slow and fast corners, in every mode, across both levels. The
 # specification's clock and port targets stand in the top's mode SDCs, so every slack must be at least zero.

@@ -58,6 +58,21 @@ list by ECOs on its databases, which `make` still builds as before.
   of both levels and the own checks). It has not yet run from a clean
   checkout, and the top's ECO has not yet had its sign-off run.
 
+**Peak-workload power and the scan enable** (open, run
+`peak_power_scan_enable`): both levels now take power and static IR over the
+workload run's first integration, with every correlator running, and the
+capture mode times `scan_en` as data under a protocol in which the tester
+holds `clk_core` for two edges while it changes (`doc/scan_handoff.rst`).
+
+- The partition's sign-off run on this build ends `SIGNOFF PASS` (30
+  checks): 26.114 mW over the integration (28.666 mW over the whole run),
+  drop 0.067%, and `scan_en` reaches its 3,143 scan enables with 9.120 ns of
+  setup and 9.090 ns of hold slack.
+- The top was rebuilt with the new capture constraints, and its sign-off
+  run, the sum of both levels' drops and its `scan_en` figures have not yet
+  run. The release 1.0 figures of the top below are over the whole workload
+  run.
+
 How the layout got there is in the run records (`runs/index.rst`): the
 partition on an outline at 53% (run `partition_closure`) with a second ECO
 round on its routed database (`partition_eco2`); the top rebuilt on the
@@ -77,17 +92,19 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Partition hold, fast, all modes | closed | +0.052 ns | `release_1_0` |
 | Partition slew and capacitance | Liberty and SDC limits | 0 pins over (25 slew and 14 capacitance in `partition_closure`) | `release_1_0` |
 | Partition clock-pin slew | 150 ps at typical | 105.9 ps (320.4 ps in `partition_closure`) | `release_1_0` |
-| Partition static IR drop, workload | 1.0% of the 2% budget | VDD 0.049%, VSS 0.069% | `release_1_0` |
+| Partition power, first integration | (the workload of the drop) | 26.114 mW (28.666 mW over the whole run) | `peak_power_scan_enable` |
+| Partition static IR drop, first integration | 1.0% of the 2% budget | 0.067% (0.069% over the whole run in `release_1_0`) | `peak_power_scan_enable` |
 | Partition hold buffers | under 10% of cell area | 3.44% | own check `hold-buffers`, `release_1_0` |
 | Partition DRC, LVS, antennas | clean | clean | `release_1_0`, `partition_antenna_eco` |
 | Partition antenna probe | (own probe, `make strict-antenna-partition`) | 0 gates over 200 (12 in release 1.0, worst 282.3) | `partition_antenna_eco` |
 | Partition antenna ECO | metal only, bounds written before the run | `frozen`: 0 cells added, removed, resized or moved, 6 nets rerouted (bound 6); setup +0.120 ns, `SIGNOFF PASS` and `--release` `SIGNOFF PASS` | `partition_antenna_eco` |
-| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the power window and `scan_en` in capture (`peak_power_scan_enable`); release 1.0 SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
+| Scan enable, capture mode | setup and hold closed under the held-clock protocol | partition +9.120 ns setup (slow), +9.090 ns hold (fast), 3,143 endpoints; top not yet measured | own check `scan-enable-timing`, `peak_power_scan_enable` (open) |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `release_1_0` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
 | Top setup and hold, all modes | closed | setup +0.227 ns at slow, hold +0.018 ns at fast; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `release_1_0` |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | VDD 0.584%, VSS 0.595% (workload); shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `release_1_0` |
+| Top static IR drop | 0.6% of the 2% budget | over the whole workload run, not the integration: VDD 0.584%, VSS 0.595%; shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `release_1_0` |
 | Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `release_1_0` |
 | Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `release_1_0` |
 | Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets | `release_1_0` |
@@ -140,7 +157,7 @@ off.
     make scan-shift         # scan shift simulation of the final netlists through all 16 chains
     make netlist-xcheck NETLIST=final   # four-state check of the control outputs after reset (Icarus)
     make netlist-bist NETLIST=final     # memory BIST of all 20 macros through the TAP, and a run with two injected faults
-    make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop and both levels' sum
+    make own-checks         # flat timing, partition shape, channel widths, hold-buffer share, shift IR drop, both levels' sum, scan_en in capture
     make part-antenna-eco   # release 1.1: the partition's metal-only antenna ECO (build/cal_partition_eco/6_final.*)
     make top-antenna-eco    # release 1.1: the top on that partition, its abstract with antenna figures (build/grysbok_cal_eco/6_final.*)
     make strict-antenna     # probe: the kit's antenna deck on the top's GDS, a diode counted only below the layer (45 min)
@@ -169,6 +186,22 @@ simulations; the own checks come last.
 
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
+
+- The top's sign-off run with power over the first integration and
+  `scan_en` timed in capture has not run, nor the sum of both levels' drops
+  over it (run `peak_power_scan_enable`). At the whole run's power the top
+  stood at 0.595% of its 0.6% share; the partition draws less over the
+  integration than over the whole run. The `scan_en` window of two held
+  edges was set on the top's globally routed database with estimated
+  parasitics (+5.98 ns setup, +4.97 ns hold); one held edge missed setup
+  there by 2.70 ns.
+- The top's databases of this build were made with the capture constraints'
+  one-edge form, whose hold checks equal the two-edge form's; a build from
+  the current constraints has not been compared with them.
+- The power window follows the requirements, which name integration as the
+  peak workload; the solve draws more at the partition (28.666 mW over the
+  whole run against 26.114 mW), and the drop of the solve alone is not
+  measured.
 
 - Both levels are signed off at release 1.0 (`runs/release_1_0.rst`); the
   `--release` runs were made on the second checkout's build of the same
