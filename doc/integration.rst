@@ -234,10 +234,13 @@ the derates 5% early and late in all of them.
        on ``clk_shift_top``. ``scan_in`` counts 2.0 ns from the top's clock and
        each ``scan_out`` 2.0 ns from the clock of the partition that drives it
    * - ``capture``
-     - ``test_mode`` 1, ``scan_en`` 0, reset pins 1
+     - ``test_mode`` 1, reset pins 1
      - the five ``clk_gate_*`` at 8.68 ns
-     - every flop at the core period, the ring and TAP logic included. The
-       scan ports are bounded as in ``func``, since the tester neither drives
+     - every flop at the core period, the ring and TAP logic included.
+       ``scan_en`` is data with 2.0 ns after the first of two edges that the
+       tester leaves out, a setup multicycle of 2 and its hold check at the
+       last edge that came (:doc:`scan_handoff`). ``scan_in`` and
+       ``scan_out`` are bounded as in ``func``, since the tester neither drives
        nor strobes them during a capture
    * - ``bist``
      - ``test_mode`` 0, ``scan_en`` 0

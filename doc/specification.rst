@@ -309,8 +309,9 @@ Mode        Case values                      Timed
                                              budget, the bounded crossings
 ``shift``   ``test_mode`` 1, ``scan_en`` 1   the five shift clocks generated from ``clk_core``, the scan
                                              paths within and between groups, the scan ports
-``capture`` ``test_mode`` 1, ``scan_en`` 0   every flop on ``clk_core`` at 8.680 ns, the ring and TAP
-                                             logic included
+``capture`` ``test_mode`` 1                 every flop on ``clk_core`` at 8.680 ns, the ring and TAP
+                                             logic included, and ``scan_en`` as data under the held
+                                             clock of the scan hand-off
 ``bist``    ``test_mode`` 0, BIST enabled    the functional paths, the BIST engines and the macros' BIST
             on the macros                    pins at 8.680 ns, and the TAP
 =========== ================================ ============================================================
@@ -552,8 +553,9 @@ Partition    supply pin to cell           1.0%              1.25%
 ============ ============================ ================= ==================
 
 Both peak workloads are checked: functional integration with all correlators
-running (the testbench's workload run) and scan shift (a shift simulation of
-the final netlist).
+running (the first integration of the testbench's workload run, between the
+times that it prints as ``integration_start_ns`` and ``integration_end_ns``)
+and scan shift (a shift simulation of the final netlist).
 
 A first estimate of the functional power, from typical Liberty energies and
 the signal wire capacitance of the flow (0.17 fF/um) with random data, is
@@ -570,6 +572,9 @@ Vector lanes in the top                    5 mW       258 wires over about 0.85 
 Other top logic and clock                  8 mW       about 1,500 registers clocked in every cycle
 Block                                      180 mW     the sum, at typical conditions
 ========================================== ========== ==========================================================
+
+The partition's sign-off run measured 26.1 mW over the first integration, 9.5
+mW of it in its five SRAMs (run ``peak_power_scan_enable``).
 
 Timing budget
 -------------
