@@ -15,4 +15,9 @@ source constraints/grysbok_cal/ports.sdc
 # for the tdo flops to the falling edge that followed it.
 set_multicycle_path -setup 2 -from [get_ports scan_en]
 set_multicycle_path -hold 2 -from [get_ports scan_en] -rise_to [all_clocks]
-set_multicycle_path -hold 1 -from [get_ports scan_en] -fall_to [all_clocks]
+
+# the tdo flops take scan_en only once scan flops replace them, after synthesis
+set tdo_scan_enables [get_pins -quiet {u_tap/tdo*/SCE}]
+if {[llength $tdo_scan_enables] > 0} {
+  set_multicycle_path -hold 1 -from [get_ports scan_en] -to $tdo_scan_enables
+}
