@@ -7,8 +7,8 @@ empty build folder), with power taken over the first integration and
 ``scan_en`` timed in the capture mode, ``signoff run
 signoff/cal_partition_eco.toml -j 8 --record --out
 build/signoff/cal_partition_eco``. The top's flow was rebuilt in the same
-session with the new capture constraints and had not ended when this record
-was written.
+session with the capture constraints' first form (below) and had not ended
+when this record was written.
 
 Power window
 ------------
@@ -77,9 +77,21 @@ The capture mode of both levels times ``scan_en`` as data with its port budget,
 a multicycle setup of 2 and a hold check against the last edge that came (hold
 2 at rising-edge endpoints, hold 1 at the ``tdo`` flops' falling edge). The
 scan shift simulation follows the protocol, and its assertion stops a run whose
-tester breaks it (two bad inputs in ``make scan-shift-bad``).
+tester breaks it (two bad inputs in ``make scan-shift-bad``)::
 
-A first form left out one edge. On the top's globally routed database with
+    SCAN PROTOCOL: scan_en changed 1000 ps after a rising edge of clk_core
+    SCAN PROTOCOL: rising edge of clk_core 7680 ps after scan_en changed
+    scan: the four bad inputs fail as they must
+
+The tdo flops' hold multicycle names their scan enable pins, and is set only
+where scan flops have replaced them, so that it matches a path on the
+synthesized netlist too (the early run on ``1_synth.v`` failed ``exceptions``
+with a form that named the falling edge, since no such path exists before scan
+insertion). The partition alone passes the shift simulation with the protocol
+(``make scan-shift-partition``, 19,195 bits, no mismatch).
+
+A first form left out one edge, with a hold multicycle of 1 at rising-edge
+endpoints only. On the top's globally routed database with
 placement parasitic estimates (``scripts/scan_enable_timing.tcl`` on
 ``build/grysbok_cal/6_groute.odb``), it missed setup by 2.70 ns into the
 partitions' ``scan_en`` pins and by 1.46 ns at the shift clock gates; with two
