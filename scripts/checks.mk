@@ -98,7 +98,7 @@ strict-antenna-partition:
 BAD_DIR = $(CHECK_DIR)/bad
 expect_fail = if $(1) > $(BAD_DIR)/$(2).log 2>&1; then echo "$(2): passed a bad input"; status=1; \
   elif ! grep -q -E '$(3)' $(BAD_DIR)/$(2).log; then echo "$(2): failed without '$(3)'"; status=1; \
-  else grep -E '^FAIL' $(BAD_DIR)/$(2).log | sed 's/^/$(2): /'; fi
+  else grep -m 1 -E '$(3)' $(BAD_DIR)/$(2).log | sed 's/^/$(2): /'; fi
 
 own-checks-bad:
 	@mkdir -p $(BAD_DIR)
@@ -121,4 +121,6 @@ own-checks-bad:
 	  --report tests/cases/checks/strict_antenna_one_gate.lyrdb,strict_antenna,FAIL strict-antenna: 1 gates); \
 	$(call expect_fail,openroad -python -no_init -exit flow/views/pin_antenna.py --odb $(PART_FINAL_ODB) \
 	  --lef tests/cases/views/pin_antenna_extra_pin.lef --out $(BAD_DIR)/pin_antenna.lef,pin_antenna,LEF pin vec_data.128. of cal_partition is not a port); \
+	$(call expect_fail,python3 scripts/scan_enable_timing.py tests/cases/checks/scan_enable_no_path.end cal_partition slow,scan_enable_no_path,no path from scan_en); \
+	$(call expect_fail,python3 scripts/scan_enable_timing.py tests/cases/checks/scan_enable_violated.end cal_partition slow,scan_enable_violated,setup slack -0.100); \
 	exit $$status

@@ -12,9 +12,9 @@ def main():
             rows.append((match.group(1), match.group(2), float(match.group(3)), float(match.group(4)),
                          float(match.group(5))))
         elif re.search(r"\((MET|VIOLATED)\)", line):
-            sys.exit(f"scan_en timing: unparsed line in {report}: {line.rstrip()}")
+            sys.exit(f"FAIL scan-enable-timing: unparsed line in {report}: {line.rstrip()}")
     if not rows:
-        sys.exit(f"scan_en timing: no path from scan_en in {report}")
+        sys.exit(f"FAIL scan-enable-timing: no path from scan_en in {report}")
     kinds = {}
     for pin, cell, _, _, _ in rows:
         kinds[cell] = kinds.get(cell, 0) + 1
@@ -25,7 +25,7 @@ def main():
           f"worst {check} slack {worst[4]:.3f} ns at {worst[0]} ({worst[1]})")
     print(f"{level} {corner}: endpoint cells " + ", ".join(f"{cell} {count}" for cell, count in sorted(kinds.items())))
     if worst[4] < 0:
-        sys.exit(1)
+        sys.exit(f"FAIL scan-enable-timing: {level} {corner} {check} slack {worst[4]:.3f} ns")
 
 
 if __name__ == "__main__":
