@@ -131,6 +131,16 @@ as port registers; it stays under the 0.5 ns that the clocks check allows with
 macros. The ``before`` column is run ``partition_antenna_eco`` on the same
 layout.
 
+A first whole run of the partition at ``-j 3``, beside the top's detailed
+route at 12 threads, failed ``rtl`` alone, with the same weaker proof and the
+same 82 registers as the runs of :doc:`clean_signoff_1`::
+
+    FAIL  rtl          4 of 6 items passed, 5822 s
+            fail registers: 82 of 3107 registers' next states differ from the RTL: sat_mask, csr_rdata[0], ...
+
+It was stopped before its last checks and run again at ``-j 8`` with the top's
+flow at a lower priority, which passed ``rtl`` (7 of 7 items) and the run.
+
 Not run or not checked
 ----------------------
 

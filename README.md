@@ -98,7 +98,7 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Partition DRC, LVS, antennas | clean | clean | `release_1_0`, `partition_antenna_eco` |
 | Partition antenna probe | (own probe, `make strict-antenna-partition`) | 0 gates over 200 (12 in release 1.0, worst 282.3) | `partition_antenna_eco` |
 | Partition antenna ECO | metal only, bounds written before the run | `frozen`: 0 cells added, removed, resized or moved, 6 nets rerouted (bound 6); setup +0.120 ns, `SIGNOFF PASS` and `--release` `SIGNOFF PASS` | `partition_antenna_eco` |
-| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the power window and `scan_en` in capture (`peak_power_scan_enable`); release 1.0 SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
+| Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the power window and `scan_en` in capture (`peak_power_scan_enable`, whose first whole run beside the top's detailed route failed `rtl` alone in the same way); release 1.0 SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
 | Scan enable, capture mode | setup and hold closed under the held-clock protocol | partition +9.120 ns setup (slow), +9.090 ns hold (fast), 3,143 endpoints; top not yet measured | own check `scan-enable-timing`, `peak_power_scan_enable` (open) |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `release_1_0` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
