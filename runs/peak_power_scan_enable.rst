@@ -138,8 +138,10 @@ same 82 registers as the runs of :doc:`clean_signoff_1`::
     FAIL  rtl          4 of 6 items passed, 5822 s
             fail registers: 82 of 3107 registers' next states differ from the RTL: sat_mask, csr_rdata[0], ...
 
-It was stopped before its last checks and run again at ``-j 8`` with the top's
-flow at a lower priority, which passed ``rtl`` (7 of 7 items) and the run.
+It was stopped before its last checks. Both it and a second start, stopped
+after five minutes, read the capture constraints' one-edge form. The run on
+the two-edge form, at ``-j 8`` with the top's flow at a lower priority, passed
+``rtl`` (7 of 7 items) and every other check.
 
 Not run or not checked
 ----------------------
