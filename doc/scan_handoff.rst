@@ -35,8 +35,9 @@ Flops in no chain               the five phase flops of the shift clock generato
 
 The generator follows 8,424 links, one into each flop of the top and of the
 partition netlist and 36 at the ports and at the partition's edge. Some pass
-through buffers inserted after stitching, most of them hold buffers, and
-``chains.log`` gives their number. The order of the flops is the same as in
+through buffers inserted after stitching, most of them hold buffers: 487 of
+the 8,424 in the final netlists (``chains.log`` of run
+``peak_power_scan_enable``). The order of the flops is the same as in
 the chains written when they were stitched at placement, which the generator
 checks.
 
@@ -171,10 +172,15 @@ at the ``tdo`` and ``tdo_oe`` flops, at the fast corner. Inside a partition the
 network takes up to 4.53 ns from the pin to the farthest of its 3,143 scan
 enables at the slow corner, and the partition's capture mode leaves 9.120 ns of
 setup and 9.090 ns of hold slack on these paths (run
-``peak_power_scan_enable``). At the top, the window of two edges was set on the
-globally routed top with estimated parasitics, where the worst path had 5.98 ns
-of setup and 4.97 ns of hold slack (the same run). The final top's figures have
-not yet been measured. Because the change comes a full period after the last
+``peak_power_scan_enable``). The top's capture mode times 5,275 endpoints
+from the pin: its 5,245 scan enables, the phase counter's five flops, the five
+shift clock gates and each partition's ``scan_en`` and four ``scan_in`` pins.
+At the slow corner the top's network takes 1.47 to 5.01 ns from the pin, and
+the worst path, into ``u_part0``'s ``scan_en`` pin, has 5.32 ns of setup
+slack; at the fast corner the change reaches the rising-edge endpoints 0.47 to
+1.47 ns after the pin, and the worst hold slack is 4.93 ns, at the ``tdo_oe``
+flop (run ``peak_power_scan_enable``, on the final top's sign-off
+parasitics). Because the change comes a full period after the last
 edge, the ``tdo`` and ``tdo_oe`` flops take their last falling edge before it,
 and no position of chain 0 is lost.
 

@@ -574,7 +574,8 @@ Block                                      180 mW     the sum, at typical condit
 ========================================== ========== ==========================================================
 
 The partition's sign-off run measured 26.1 mW over the first integration, 9.5
-mW of it in its five SRAMs (run ``peak_power_scan_enable``).
+mW of it in its five SRAMs, and the block's 174.6 mW, 70.2 mW of it in the
+top's own cells (run ``peak_power_scan_enable``).
 
 Timing budget
 -------------

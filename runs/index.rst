@@ -304,16 +304,16 @@ cell area without the macros.
      - n/a
      - 0 where ended
      - n/a
-   * - :doc:`peak_power_scan_enable` (power and IR over the first integration, scan_en timed in capture under a held clock; partition 26.114 mW, drop 0.067%; top not yet signed off)
-     - cal_partition
-     - GDS, SIGNOFF PASS (30 checks)
-     - 39,502
-     - +0.120
+   * - :doc:`peak_power_scan_enable` (power and IR over the first integration, scan_en timed in capture under a held clock; partition 26.114 mW, drop 0.067%; block 174.628 mW, top's drop 0.587%)
+     - cal_partition, grysbok_cal
+     - GDS, SIGNOFF PASS (partition 30 checks, top 31 checks)
+     - 39,502 (partition), 36,618 (top)
+     - +0.120 (partition), +0.227 (top)
      - 0
-     - +0.052
+     - +0.052 (partition), +0.018 (top)
      - n/a
      - 0
-     - 545,285
+     - 545,285 (partition), 649,969 (top)
 
 :doc:`top_rebuild` (calibrated wire estimates, spine edge rows, scan port
 budgets, long-net diodes) was stopped in detailed route by the end of its

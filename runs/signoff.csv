@@ -25,14 +25,15 @@ grysbok_cal,bench_vector_step_cycles,57
 grysbok_cal,cell_area_um2,649969
 grysbok_cal,core_area_um2,1.17473e+07
 grysbok_cal,die_area_um2,1.17791e+07
-grysbok_cal,excepted_endpoints,1590
-grysbok_cal,exceptions,25
+grysbok_cal,excepted_endpoints,12140
+grysbok_cal,exceptions,27
 grysbok_cal,hold_slack_ns,0.018341
 grysbok_cal,max_delays_ns,8.68
+grysbok_cal,multicycles,5
 grysbok_cal,period_ns,8.68
-grysbok_cal,power_mw,182.681
+grysbok_cal,power_mw,174.628
 grysbok_cal,setup_slack_ns,0.226787
 grysbok_cal,synth_cells,18505
-grysbok_cal,timed_endpoints,48367
+grysbok_cal,timed_endpoints,53642
 grysbok_cal,vector_step_excess,1
 grysbok_cal,wire_length_um,4.46698e+06

@@ -56,7 +56,10 @@ list by ECOs on its databases, which `make` still builds as before.
 - `make signoff` builds release 1.1 (release 1.0's flows, both ECOs, both
   levels' sign-off runs with and without the release bars, the antenna probe
   of both levels and the own checks). It has not yet run from a clean
-  checkout, and the top's ECO has not yet had its sign-off run.
+  checkout. The top's ECO had its sign-off run in run
+  `peak_power_scan_enable`: `SIGNOFF PASS` (31 checks; `frozen` 0 changes,
+  0 cells added, 0 nets rerouted); its run with the release bars has not
+  been made.
 
 **Peak-workload power and the scan enable** (open, run
 `peak_power_scan_enable`): both levels now take power and static IR over the
@@ -68,10 +71,16 @@ holds `clk_core` for two edges while it changes (`doc/scan_handoff.rst`).
   checks): 26.114 mW over the integration (28.666 mW over the whole run),
   drop 0.067%, and `scan_en` reaches its 3,143 scan enables with 9.120 ns of
   setup and 9.090 ns of hold slack.
-- The top was rebuilt with the new capture constraints, and its sign-off
-  run, the sum of both levels' drops and its `scan_en` figures have not yet
-  run. The release 1.0 figures of the top below are over the whole workload
-  run.
+- The top's sign-off run on the same build ends `SIGNOFF PASS` (31
+  checks): 174.628 mW over the integration (182.676 mW over the whole run),
+  drop 0.587% against its share of 0.6% (0.595% over the whole run), and
+  `scan_en` reaches its 5,275 endpoints with 5.32 ns of setup and 4.93 ns of
+  hold slack. No repair of the grid was needed. The top's layout is release
+  1.0's: its figures and picture equal run `top_closure_6`'s.
+- The top's layout was built from commit `0a06187`, whose capture
+  constraints had a first form with the same hold checks; a second build
+  from commit `5daa771`'s files gave the same databases through the last
+  stage that reads them (instances, connections and wire lengths compared).
 
 How the layout got there is in the run records (`runs/index.rst`): the
 partition on an outline at 53% (run `partition_closure`) with a second ECO
@@ -99,12 +108,13 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Partition antenna probe | (own probe, `make strict-antenna-partition`) | 0 gates over 200 (12 in release 1.0, worst 282.3) | `partition_antenna_eco` |
 | Partition antenna ECO | metal only, bounds written before the run | `frozen`: 0 cells added, removed, resized or moved, 6 nets rerouted (bound 6); setup +0.120 ns, `SIGNOFF PASS` and `--release` `SIGNOFF PASS` | `partition_antenna_eco` |
 | Partition sign-off | `signoff run` SIGNOFF PASS | SIGNOFF PASS, 30 checks, with the power window and `scan_en` in capture (`peak_power_scan_enable`, whose first whole run beside the top's detailed route failed `rtl` alone in the same way); release 1.0 SIGNOFF PASS, 30 checks, and `--release` SIGNOFF PASS; three earlier whole runs on this layout failed `rtl` alone where the check's proof fell back to a weaker one after a slow start beside other runs (`clean_signoff_1`) | `release_1_0` |
-| Scan enable, capture mode | setup and hold closed under the held-clock protocol | partition +9.120 ns setup (slow), +9.090 ns hold (fast), 3,143 endpoints; top not yet measured | own check `scan-enable-timing`, `peak_power_scan_enable` (open) |
+| Scan enable, capture mode | setup and hold closed under the held-clock protocol | partition +9.120 ns setup (slow), +9.090 ns hold (fast), 3,143 endpoints; top +5.320 ns setup (slow), +4.930 ns hold (fast), 5,275 endpoints | own check `scan-enable-timing`, `peak_power_scan_enable` |
 | Scan chains | 16 chains balanced within 1% | 16 chains of 1,112 to 1,114 flops (top 327 or 328, partition 785 or 786) | `make chains`, `release_1_0` |
 | Top global route | no overflow (review B1, B2, P6) | 4 gcells over, cleared by detailed routing (19 iterations) | `top_closure_3`, `top_closure_4` (open) |
-| Top setup and hold, all modes | closed | setup +0.227 ns at slow, hold +0.018 ns at fast; recovery and removal met; flat across both levels +0.116 and +0.018 ns (own check `flat-timing`) | `release_1_0` |
+| Top setup and hold, all modes | closed | setup +0.227 ns at slow, hold +0.018 ns at fast; recovery and removal met; flat across both levels +0.111 and +0.018 ns (own check `flat-timing`, on release 1.1's partition) | `release_1_0`; flat `peak_power_scan_enable` |
 | Top `tdo` timing (review O6) | met in func and bist | +1.433 ns setup at slow, +25.2 ns hold | `top_final` |
-| Top static IR drop | 0.6% of the 2% budget | over the whole workload run, not the integration: VDD 0.584%, VSS 0.595%; shift VDD 0.323%, VSS 0.344%; both levels 0.663% (workload) and 0.367% (shift) of 1.6% | `release_1_0` |
+| Top power, first integration | (the workload of the drop) | 174.628 mW with the partitions at 26.114 mW each (182.676 mW over the whole run) | `peak_power_scan_enable` |
+| Top static IR drop | 0.6% of the 2% budget | first integration: VDD 0.574%, VSS 0.587% (whole run 0.584% and 0.595%); shift VDD 0.323%, VSS 0.344%; both levels 0.654% at `VSS` (0.624% at `VDD`) over the integration and 0.367% in shift, of 1.6% (own check `shift-ir`) | `peak_power_scan_enable` |
 | Top hold buffers | under 8% of cell area | 1.95% | own check `hold-buffers`, `release_1_0` |
 | Top size | 37,000 cells (limit) | 18,505 synthesized, 36,618 placed | `release_1_0` |
 | Top DRC, LVS, antennas | clean | DRC clean on the main rule sets (extra sets not run), LVS clean, routing clean, 0 antenna nets | `release_1_0` |
@@ -113,7 +123,7 @@ antenna ECO and an antenna ECO at the partitions' inputs (`top_closure_5`,
 | Block testbench | every run passes | 15 of 15 bench items on the RTL, `gatesim` 20 of 20 on the netlists of both levels; 130 of 130 runs from random starts (seeds 4 to 16) | `release_1_0` |
 | Coverage | 90% lines and branches | block 99.34% and 98.94%, partition 99.45% and 99.04% | `release_1_0` |
 | Mutants | 85% of 30, 70% of 20 control | block 26 of 30 and 14 of 20, partition 26 of 30 and 16 of 20 | `release_1_0` |
-| Scan shift simulation | every chain loads, captures and unloads | block 107,504 bits of 16 chains, no mismatch (final netlists of both levels); the partition alone 19,182 bits, no mismatch | `make scan-shift`, `release_1_0`; partition alone `top_closure_6` |
+| Scan shift simulation | every chain loads, captures and unloads | block 107,504 bits of 16 chains, no mismatch (final netlists of both levels, held-clock protocol); the partition alone 19,195 bits, no mismatch | `make scan-shift`, `peak_power_scan_enable` |
 | Memory BIST through the TAP | all 20 macros, faults found | pass; two injected faults reported at their macros | `make netlist-bist`, `release_1_0` |
 
 The figures come from the runs of release 1.0 (`runs/release_1_0.rst`:
@@ -187,17 +197,17 @@ simulations; the own checks come last.
 The sign-off misses are listed in `signoff/pending` with their figures. In
 short:
 
-- The top's sign-off run with power over the first integration and
-  `scan_en` timed in capture has not run, nor the sum of both levels' drops
-  over it (run `peak_power_scan_enable`). At the whole run's power the top
-  stood at 0.595% of its 0.6% share; the partition draws less over the
-  integration than over the whole run. The `scan_en` window of two held
-  edges was set on the top's globally routed database with estimated
-  parasitics (+5.98 ns setup, +4.97 ns hold); one held edge missed setup
-  there by 2.70 ns.
-- The top's databases of this build were made with the capture constraints'
-  one-edge form, whose hold checks equal the two-edge form's; a build from
-  the current constraints has not been compared with them.
+- The top's drop over the integration, 0.587% at `VSS`, is 0.013 points
+  under its share of 0.6% (run `peak_power_scan_enable`); a grid change at
+  the top, or more current in its own cells, can take it over.
+- The top's signed-off layout was built from commit `0a06187`'s files
+  (capture constraints' first form). A second build from commit `5daa771`'s
+  files was compared with it through the second timing ECO's hold repair,
+  the last stage that reads the capture constraints, and was the same
+  (instances, connections and wire lengths). One session of the tree
+  stage's capture hold repair, run alone from another checkout, mirrored two
+  clock buffers the other way; its cause was not found (run
+  `peak_power_scan_enable`).
 - The power window follows the requirements, which name integration as the
   peak workload; the solve draws more at the partition (28.666 mW over the
   whole run against 26.114 mW), and the drop of the solve alone is not
@@ -218,7 +228,7 @@ short:
 - The spine jumpers are drawn by the second timing ECO round on the routed
   top, not by the power grid stage, which would rebuild the top; two `VSS`
   and three `VDD` column pieces lie over a strap of the other net and get
-  none. The top's drop (0.58% and 0.59%) is close to its 0.6% share.
+  none. The top's drop over the integration (0.57% and 0.59%) is close to its 0.6% share.
 - Keeping the other nets' wires in the first ECO's route did not converge
   (11,758 violations after five iterations); the later ECO stages keep them
   by routing from the saved guides, which needs a new net to take the guides
