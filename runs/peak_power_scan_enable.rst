@@ -265,8 +265,7 @@ next edge, hold multicycle 1). The top's flow reads the capture constraints
 only in the hold repair of the tree stage and in the capture sessions of both
 timing ECOs, and the two forms' hold checks are the same. A second build from
 commit ``5daa771``'s files, whose flow and constraints this record's commit
-keeps, in another checkout and build folder (``make top-final``
-at 12 threads, at the lowest priority beside the sign-off runs, from the same
+keeps, in another checkout and build folder (``make top-final`` at 12 threads, at the lowest priority beside the sign-off runs, from the same
 partition databases), was compared with the first, database by database, by
 each instance's master, location and orientation and each net's connections,
 and for routed databases each net's wire length:
@@ -281,12 +280,19 @@ Database                                Instances, nets      Result
 ``7_eco_hold`` (first ECO, capture)     503,640, 30,543      same
 ``7_eco`` (wire lengths too)            501,248, 30,543      same
 ``7_eco2_hold`` (second ECO, capture)   501,295, 30,590      same
+``7_eco2`` (wire lengths too)           501,053, 30,590      same
+``7_eco3`` (wire lengths too)           500,653, 30,652      same
+``7_eco4``, ``6_final`` (wire lengths)  499,884, 30,919      same
+ECO's ``6_final``                       499,884, 30,919      same
 ======================================= ==================== ===============
 
-The later stages read no capture constraints. One session of the tree
-stage's capture hold repair alone, run on a copy of the first build's input
-database from the main checkout with commit ``5daa771``'s constraints, mirrored two
-clock buffers (``clkbuf_1_0_2_clk_top`` and ``clkbuf_1_0_3_clk_top``) the
+The final DEF files of ``make top-final`` and of ``make top-antenna-eco``,
+and the final netlist, are the same byte for byte in both builds, so the
+signed-off top rebuilds from commit ``5daa771``'s files.
+
+One session of the tree stage's capture hold repair alone, run on a copy of
+the first build's input database from the main checkout with commit
+``5daa771``'s constraints, mirrored two clock buffers (``clkbuf_1_0_2_clk_top`` and ``clkbuf_1_0_3_clk_top``) the
 other way, with the same cells and connections; the same session with the
 first form's constraints from the first build's checkout gave the first
 build's database. The second full build gave the first build's database at
@@ -299,9 +305,9 @@ Not run or not checked
 - The top's run with the release bars (``--release``) on this layout.
 - The antenna probe (``make strict-antenna``) of the top on release 1.1's
   partition.
-- A build of the whole flow from an empty build folder at commit ``5daa771``; the
-  top's second build above started from the first build's partition
-  databases.
+- A build of the whole flow from an empty build folder at commit
+  ``5daa771``; the top's second build above started from the first build's
+  partition databases.
 - The solve's drop alone: the requirements name the integration and the
   shift as the peak workloads, and the partition draws more over the whole
   run, which is mostly solving, than over the integration.

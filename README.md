@@ -79,8 +79,8 @@ holds `clk_core` for two edges while it changes (`doc/scan_handoff.rst`).
   1.0's: its figures and picture equal run `top_closure_6`'s.
 - The top's layout was built from commit `0a06187`, whose capture
   constraints had a first form with the same hold checks; a second build
-  from commit `5daa771`'s files gave the same databases through the last
-  stage that reads them (instances, connections and wire lengths compared).
+  from commit `5daa771`'s files gave the same final DEF and netlist byte for
+  byte.
 
 How the layout got there is in the run records (`runs/index.rst`): the
 partition on an outline at 53% (run `partition_closure`) with a second ECO
@@ -202,11 +202,10 @@ short:
   the top, or more current in its own cells, can take it over.
 - The top's signed-off layout was built from commit `0a06187`'s files
   (capture constraints' first form). A second build from commit `5daa771`'s
-  files was compared with it through the second timing ECO's hold repair,
-  the last stage that reads the capture constraints, and was the same
-  (instances, connections and wire lengths). One session of the tree
-  stage's capture hold repair, run alone from another checkout, mirrored two
-  clock buffers the other way; its cause was not found (run
+  files, on the same partition databases, gave the same databases at every
+  stage and the same final DEF and netlist byte for byte. One session of the
+  tree stage's capture hold repair, run alone from another checkout,
+  mirrored two clock buffers the other way; its cause was not found (run
   `peak_power_scan_enable`).
 - The power window follows the requirements, which name integration as the
   peak workload; the solve draws more at the partition (28.666 mW over the
