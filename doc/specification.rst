@@ -132,15 +132,35 @@ Recalibration interval
 
 The interval between two weight sets of a partition is the wait for ``vec_sof``
 (at most one frame), the integration (``64 R S`` cycles) and the solve. The
-solve takes up to ``16 * MAX_ITER * 8`` element updates, each made of the term
-accumulation for seven elements and the inversion, plus the block scaling reads
-and the weight beats of all subbands. An element update takes 175 cycles (a
-3-cycle lead-in, seven terms of 20 cycles and the 32-cycle inversion), and the
-block scaling of a subband 32 cycles, as the solver's unit bench (``solver`` in
-``tests/run_units.sh``) measures and prints them. At the reset value of
-``MAX_ITER`` the solve is much longer than a one-round integration, so the
-inversion latency sets the interval, and the solver's complex multipliers and
-reciprocal are pipelined to that latency limit rather than to a shorter one.
+solve takes the 16 subbands in turn, and a subband takes:
+
+* 32 cycles of block scaling, the scan of its 112 accumulator words for the
+  common exponent;
+* 16 cycles to write identity into its Jones words, when it starts from
+  identity;
+* up to ``MAX_ITER`` sweeps of eight element updates of 175 cycles each: a
+  3-cycle lead-in, seven terms of 20 cycles and a 32-cycle update step. The
+  update step normalizes and inverts ``G_p``, forms the candidate ``J_p`` and
+  writes the new ``J_p`` back. The inversion within it, from the last term of
+  ``G_p`` to the last candidate entry, is the latency that ``INV_CYCLES``
+  measures (Solver numerics, Inversion latency), not the 32 cycles;
+* the Jones check, 18 cycles for each of the eight elements;
+* the weights, 45 cycles for each element: 44 to form ``W_p = inverse(J_p)``
+  and one to hand the word to the weight queue, plus any cycles in which the
+  queue is not ready;
+* one cycle to pass to the next subband.
+
+With the weight port ready, a subband that starts from its last good solution
+and runs all its sweeps thus takes ``1,400 * MAX_ITER + 537`` cycles: 1,937 at
+``MAX_ITER`` 1 and 11,737 at the reset value of 8. A subband that fails sends no
+weights and passes to the next one at the end of the update step or Jones check
+that found it. The element update and the block scaling are measured and printed
+by the solver's unit bench (``solver`` in ``tests/run_units.sh``); the other
+lengths are the solver's step counts in ``rtl/partition/cal_solver.sv``. At the
+reset value of ``MAX_ITER`` the solve is much longer than a one-round
+integration, so the solve, and within it the inversion latency, sets the
+interval, and the solver's complex multipliers and reciprocal are pipelined to
+that latency limit rather than to a shorter one.
 
 Levels and units
 ----------------
@@ -309,7 +329,7 @@ Mode        Case values                      Timed
                                              budget, the bounded crossings
 ``shift``   ``test_mode`` 1, ``scan_en`` 1   the five shift clocks generated from ``clk_core``, the scan
                                              paths within and between groups, the scan ports
-``capture`` ``test_mode`` 1                 every flop on ``clk_core`` at 8.680 ns, the ring and TAP
+``capture`` ``test_mode`` 1                  every flop on ``clk_core`` at 8.680 ns, the ring and TAP
                                              logic included, and ``scan_en`` as data under the held
                                              clock of the scan hand-off
 ``bist``    ``test_mode`` 0, BIST enabled    the functional paths, the BIST engines and the macros' BIST

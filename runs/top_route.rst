@@ -192,7 +192,7 @@ placement        26,142  n/a       +0.05            0             ideal      n/a
 tree and repair  27,417  n/a       -2.922 (a)       -33.5         n/a        n/a        4 min 30
 hold, fast only  28,280  n/a       +1.906 (fast)    0             +0.031     n/a        (above)
 global route     28,686  89        -3.589 (a)       -35.3         -2.133 (b) n/a        2 min
-detailed route   28,686  n/a       not timed        not timed     not timed  0, then   67 min,
+detailed route   28,686  n/a       not timed        not timed     not timed  0, then    67 min,
                                                                              DRT-0206   then 32
 ================ ======= ========= ================ ============= ========== ========== =========
 
